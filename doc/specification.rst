@@ -1,0 +1,202 @@
+Flageolet-PCC specification
+===========================
+
+Flageolet-PCC is the perception coprocessor of a mobile application processor. It scores Gaussian mixtures for the speech front end, runs small dense neural layers and other vision kernels, and keeps doing so while the CPUs sleep. It is built in ASAP7 and runs at 800 MHz (1.25 ns) at the slow corner (SS, 0.63 V, 100 C).
+
+The coprocessor holds four identical clusters around a shared top. Each cluster is a statically scheduled VLIW engine after the cluster organization of "Perception Coprocessors for Embedded Systems" (section 2.1), with its own microcode, input, result and parameter memories. The cluster is one hard partition, ``pcc_cluster``, placed four times (``u_cluster0`` to ``u_cluster3``) in the top level ``pcc_top``. The top carries a 128-bit AXI4 slave, the control registers on APB, a 16 KB parameter store with SEC-DED, a fan-out engine that copies parameter sets into the clusters, and the two pipeline stages of the camera-to-display through bus.
+
+The ports, registers, address maps and microcode word are given in the interface document, which is part of this specification.
+
+Cluster
+-------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - unit
+     - count
+     - latency
+     - notes
+   * - integer ALU
+     - 2
+     - 1
+     - 32-bit add, subtract, compares into two predicates, conditional move, signed min and max
+   * - logic unit
+     - 1
+     - 1
+     - and, or, xor, and-not, byte select and merge, sign extension
+   * - multiplier
+     - 1
+     - 3
+     - 16 x 16 to 32 bits, signed or unsigned, three register stages
+   * - FMA
+     - ``FMA_UNITS`` = 2
+     - 5
+     - reduced-mantissa FP32 fused multiply-add
+   * - load/store port
+     - 2
+     - 3
+     - 32-bit loads and stores, 64-bit pair load on port 0, loads straight into the register file
+   * - register file
+     - 1
+     -
+     - 16 x 32 bits, four registered read ports, two write ports
+
+Every unit input is a 12-to-1 operand crossbar over the eight unit output registers and the four register-file read registers, so every crossbar source is a register. The register file is read in cycle 0 from the microcode SRAM output, one cycle ahead of the uIR. The ALUs and the logic unit sit beside the register file and the crossbar because their one-cycle path is a crossbar plus a 32-bit operation.
+
+``FMA_UNITS`` is a constant of the package ``pcc_pkg`` and may be 1 or 2; the microcode word has no room for a third unit's 14 bits. ``CONFIG[3:0]`` reports it.
+
+FMA arithmetic
+~~~~~~~~~~~~~~
+
+The FMA computes ``(-1)^n1 * a * b + (-1)^n2 * c`` for the four operations of the interface, with the multiplier precision reduced as in "Perception Coprocessors for Embedded Systems" (section 2.1). The rule below is exact to the bit, and the reference model implements it as written.
+
+1. Input filtering. An operand with exponent field 0 (zero or denormal) is taken as zero with its sign. If any operand is a NaN, the result is ``0x7FC0_0000``.
+2. Truncation. The significands of ``a`` and ``b`` keep the hidden bit and the 12 most significant fraction bits (13 bits); the other 11 fraction bits are dropped. ``c`` keeps all 24 bits.
+3. Product. The product of the two 13-bit significands (26 bits) is exact. Its sign is ``sign(a) xor sign(b) xor n1``; ``c`` takes the sign ``sign(c) xor n2``.
+4. Special values. Infinity times zero gives ``0x7FC0_0000``. An infinite product added to an infinite ``c`` of the other sign gives ``0x7FC0_0000``. Otherwise an infinite product or ``c`` gives that infinity.
+5. Sum. The product and ``c`` are added exactly, as real numbers.
+6. Rounding. The exact sum is rounded once to 24 significant bits, round to nearest, ties to even, with unbounded exponent range.
+7. Range. If the rounded magnitude is at least ``2^128``, the result is infinity with the sum's sign. If it is below ``2^-126``, the result is zero with the sign of the exact sum. Otherwise it is the normal FP32 value.
+8. Zero sum. An exact sum of zero is ``+0``, except that two zero terms that are both negative give ``-0``.
+
+A zero product keeps its sign under rule 3, so ``-(0*b) + (-0)`` is ``-0``.
+
+Load/store and the local memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 10 42
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - microcode
+     - ``fakeram_256x128``
+     - 1
+     - written by the host while the cluster is quiet, read by the sequencer
+   * - input buffers 0 and 1
+     - ``fakeram_256x64``
+     - 2
+     - written by the host, read by the load/store ports
+   * - parameter space
+     - ``fakeram_256x64``
+     - 2
+     - one 512 x 64 space, written by the host or the fan-out, read by the load/store ports
+   * - result buffers 0 and 1
+     - ``fakeram7_256x32``
+     - 2
+     - written by the load/store ports, read by the host
+
+Every macro is single-port, reads synchronously and has no write mask. Its read data is valid only in the cycle after an access, so every consumer samples it then. Each macro sits behind a wrapper (``pcc_sram_256x128``, ``pcc_sram_256x64``, ``pcc_sram_256x32``, ``pcc_sram_2048x39``) that asserts chip enable only on an access, gates the macro clock with that enable and holds chip enable low while ``scan_en`` is 1.
+
+A load/store access takes three cycles: the crossbar selects the address into the port's address register in cycle 1, the macro is accessed at the end of cycle 2, and the bank multiplexer and lane select load the output register at the end of cycle 3. The 6-to-1 bank multiplexer covers the two input buffers, the two parameter macros and the two result buffers.
+
+Sequencer
+~~~~~~~~~
+
+The fetch address goes to the microcode SRAM in cycle -1. In cycle 0 the SRAM output gives the register-file read addresses and the loop-end field, so the next fetch address can return to a loop's first word with no lost cycle. The word enters the uIR at the end of cycle 0. Branches are taken one cycle after their word leaves the uIR, which leaves two delay slots. A wait whose flag is clear stops fetch with the SRAM disabled and refetches the following word when the flag rises.
+
+The unit clock gates take their enables straight from uIR fields, with at most one gate of decode, because an enable must reach a gate near the root of the cluster tree in the cycle before the edge it gates.
+
+Gaussian scoring
+~~~~~~~~~~~~~~~~
+
+The main workload scores a block of feature frames against ten diagonal-covariance Gaussians, as in the Gaussian benchmark of "Perception Coprocessors for Embedded Systems" (section 1). For Gaussian g with mean ``mu_gd``, weight ``w_gd = -1/(2 sigma_gd^2)`` and constant ``C_g``, the log score of frame x is
+
+``score_g = C_g + sum_d w_gd (x_d - mu_gd)^2``
+
+The expanded form ``C_g + sum_d (p x_d + q) x_d`` with ``p = w`` and ``q = -2 w mu`` is not used. It adds and subtracts large terms after one of them has been truncated to 13 bits: with ``w = -1``, ``mu = 32 + 2^-9`` and ``x = 32`` in 39 dimensions the true distance is about ``-1.5e-4`` and the expanded form gives ``-4.875``. The program instead precomputes ``s_gd = sqrt(-w_gd)``, truncated to 13 significant bits, and ``r_gd = -s_gd mu_gd`` rounded to FP32, and evaluates
+
+``a = s_gd * x_d + r_gd`` on FMA 0, then ``acc_g = -(a * a) + acc_g`` on FMA 1.
+
+The difference ``x - mu`` is formed before the only truncation that follows it, so the error of each term is relative to the term. The feature itself passes through the 13-bit multiplier, which quantizes it to 13 significant bits.
+
+Data layout of the scoring program (32-bit load/store word addresses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - data
+     - layout
+   * - input block
+     - 13 frames of 39 FP32 features, frame f dimension d at word ``39 f + d`` of an input buffer (507 of 512 words)
+   * - parameter set
+     - ``(s_gd, r_gd)`` at words ``0x400 + 2 (10 d + g)`` and one above; ``C_g`` at word ``0x400 + 780 + g``; 790 of 1,024 words
+   * - results
+     - ``score_g`` of frame f at row ``10 f + g`` of a result buffer (130 of 256 rows)
+
+Per dimension, port 0 issues ten pair loads of ``(s, r)``, FMA 0 ten products, FMA 1 ten accumulations, and port 1 one load of the next feature straight into the register file. The accumulation loop runs through FMA 1 (5 cycles), the register-file write and the registered read (2 cycles), so ten interleaved Gaussians keep it busy without a stall. At frame boundaries port 1 loads ``C_g`` into each accumulator and stores each finished score straight from FMA 1's output register, while the next frame's first pair loads already issue. One frame therefore costs 390 cycles. At the end of a block the program drains every pipeline before its ``WAIT`` on the next block's flags, as the sequencing rules require.
+
+The figure ``score_cycles`` is the mean number of cycles per 39-dimension score per cluster over the sustained run, and the goal is ``score_cycles * FMA_UNITS / 2 <= 40``. Loading a new parameter set takes at least 400 cycles of fan-out (one 64-bit word per cycle) during which the cluster waits on flag 4. The sustained run keeps each cluster's set resident, and the bench reports the reload cost as the figure ``reload_cycles``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``pcc_axi_slave``
+     - AXI4 slave; splits beats into 64-bit host accesses or 32-bit store words; one burst at a time
+   * - ``pcc_apb_regs``
+     - APB registers; core-domain registers behind a four-phase handshake with ``pcc_sync2`` synchronizers
+   * - ``pcc_param_store``
+     - two ``fakeram7_2048x39`` banks interleaved by word, SEC-DED, read-modify-write, error counters and injection
+   * - ``pcc_fanout``
+     - copies ``FANOUT_LEN`` 64-bit words from the store into the parameter space of one to four clusters
+   * - ``pcc_host_arb``
+     - one per cluster; AXI before fan-out; holds the four host credits and the order of outstanding responses
+   * - ``pcc_thru_pipe``
+     - the two through-bus stages, data gated by valid
+   * - ``pcc_reset_sync``
+     - core reset synchronizer, per-cluster reset registers, and the core reset carried into the ``pclk`` domain
+
+SEC-DED code
+~~~~~~~~~~~~
+
+A store word holds 32 data bits ``d[31:0]`` in macro bits 31:0 and seven check bits ``c[6:0]`` in bits 38:32. Data bit ``d[j]`` takes the codeword position ``p_j``, the j-th integer from 3 upwards that is not a power of two (3, 5, 6, 7, 9, ..., 38). Check bit ``c[i]``, for i from 0 to 5, is the XOR of every ``d[j]`` whose ``p_j`` has bit i set. ``c[6]`` is the XOR of all 32 data bits and ``c[5:0]``.
+
+On a read the syndrome ``s`` is the recomputed ``c[5:0]`` XOR the stored one, and ``e`` is the XOR of all 39 stored bits. ``s = 0`` and ``e = 0`` is a clean word. ``e = 1`` is a single error: at data position ``s``, at check bit ``c[i]`` if ``s = 2^i``, or at ``c[6]`` if ``s = 0``; it is corrected. ``s != 0`` with ``e = 0`` is a double error.
+
+Fan-out
+~~~~~~~
+
+64-bit word j of a copy is store word ``FANOUT_SRC + 2j`` (low half) and ``FANOUT_SRC + 2j + 1`` (high half), read from both banks in one cycle, and goes to parameter word ``FANOUT_DST + j`` of every target cluster. The fan-out moves one word per cycle while every target's host port has a credit. A copy ends when all its writes have been answered. Software hands the parameter flag to a cluster only after ``FANOUT_CTRL`` shows the copy finished without error, and the register refuses the hand-over while the copy is active, so a cluster that waits on flag 4 never resumes on a half-loaded set.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.25 ns
+     - clusters, AXI, store, fan-out, through bus, core-domain registers
+   * - ``pclk``
+     - 10 ns
+     - APB-domain registers and the APB side of the handshake; asynchronous to ``clk``
+
+In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is 1, ``test_mode`` is 1, every clock gate passes its clock through its test enable, the reset synchronizers are bypassed and every SRAM chip enable is held low.
+
+``rst_n`` asserts asynchronously and is released through a two-flop synchronizer, then registered once more for each cluster. Every other core flop is reset synchronously by that signal, so that every flop has a scan twin. Only the synchronizers are asynchronous. A flop with a reset runs on an ungated clock or behind a clock gate whose test enable is driven by ``scan_en`` or by the core reset, so that the reset reaches it while its functional enable is 0.
+
+A core reset alone empties the clusters, the AXI slave, the store's pipeline and the fan-out, clears every owner flag and counter, and leaves the memories' contents as they were. AXI ready outputs and ``cam_out_valid`` are 0 while it lasts. APB accesses to the core domain end with ``apb_pslverr``; APB-domain registers still answer. An APB reset alone resets the APB domain and leaves the core running; a request that the core has already seen is performed.
+
+Design review
+-------------
+
+The findings of the plan's review, and the cases found later, are kept in the design review record with the test or run that covers each.

@@ -1,0 +1,23 @@
+module pcc_sync2 #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  // first stage samples an asynchronous input
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule

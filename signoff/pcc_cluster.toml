@@ -1,0 +1,42 @@
+include = "signoff/pcc_cluster.limits.toml"
+design = "designs/pcc_cluster.json"
+
+[files]
+synth = "build/flow/pcc_cluster/synth.v"
+odb = "build/flow/pcc_cluster/final.odb"
+gds = "build/flow/pcc_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcc_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_cluster.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# partition budgets: 60% of the period belongs to the top on each side
+[[timing.port]]
+name = ["host_*", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and chains are stitched by location"
