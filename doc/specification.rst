@@ -133,7 +133,11 @@ Data layout of the scoring program (32-bit load/store word addresses):
    * - results
      - ``score_g`` of frame f at row ``10 f + g`` of a result buffer (130 of 256 rows)
 
-Per dimension, port 0 issues ten pair loads of ``(s, r)``, FMA 0 ten products, FMA 1 ten accumulations, and port 1 one load of the next feature straight into the register file. The accumulation loop runs through FMA 1 (5 cycles), the register-file write and the registered read (2 cycles), so ten interleaved Gaussians keep it busy without a stall. At frame boundaries port 1 loads ``C_g`` into each accumulator and stores each finished score straight from FMA 1's output register, while the next frame's first pair loads already issue. One frame therefore costs 390 cycles. At the end of a block the program drains every pipeline before its ``WAIT`` on the next block's flags, as the sequencing rules require.
+Per dimension, port 0 issues ten pair loads of ``(s, r)``, FMA 0 ten products, FMA 1 ten accumulations, and port 1 one load of the next feature straight into the register file. The accumulation loop runs through FMA 1 (5 cycles), the register-file write and the registered read (2 cycles), so ten interleaved Gaussians keep it busy without a stall. At frame boundaries port 1 stores each finished score straight from FMA 1's output register and loads ``C_g`` into the accumulators, while the next frame's first pair loads already issue, so one frame costs 390 cycles.
+
+The constants lie in parameter macro 1, so the program takes the dimensions of a frame in the order 2 to 38, then 0 and 1. The pair loads around a frame boundary then read macro 0 while port 1 reads the constants, and the two ports never meet on one macro. Port 1 has no free slot for two of the ten constant loads, so ``C_7`` and ``C_8`` are kept in two spare registers, loaded once at the start, and the first accumulation of those two Gaussians in each frame takes its addend from them instead of from the accumulator. The last pass of the frame loop starts a fourteenth frame whose loads are discarded. The scores are exact to this order of summation.
+
+At the end of a block the program drains every pipeline before its ``WAIT`` on the next block's flags, as the sequencing rules require. The reference model counts 5,106 cycles per block of 130 scores (13 x 390 + 36), or 39.28 cycles per score, with the host keeping both buffers full.
 
 The figure ``score_cycles`` is the mean number of cycles per 39-dimension score per cluster over the sustained run, and the goal is ``score_cycles * FMA_UNITS / 2 <= 40``. Loading a new parameter set takes at least 400 cycles of fan-out (one 64-bit word per cycle) during which the cluster waits on flag 4. The sustained run keeps each cluster's set resident, and the bench reports the reload cost as the figure ``reload_cycles``.
 
