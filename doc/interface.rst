@@ -393,7 +393,7 @@ A flag that is 1 is owned by the cluster. ``ctl_flag_clr`` bits 4:0 are ignored.
 Sequencer control
 ~~~~~~~~~~~~~~~~~
 
-``ctl_start`` starts a halted and quiet cluster at microcode word 0 and clears ``ctl_done`` and ``ctl_err``; in any other state it is ignored. ``ctl_halt`` stops a running or waiting cluster: no further word issues, operations in flight complete, and ``ctl_quiet`` rises when every pipeline is empty. A halt is not a done (``ctl_done`` stays 0).
+``ctl_start`` starts a halted and quiet cluster at microcode word 0 and clears ``ctl_done`` and ``ctl_err``; in any other state it is ignored. The register file, the output registers, the predicates and the loop counters keep their values across a start, and only a core reset clears the predicates and loop counters. ``ctl_halt`` stops a running or waiting cluster: no further word issues, operations in flight complete, and ``ctl_quiet`` rises when every pipeline is empty. A halt is not a done (``ctl_done`` stays 0).
 
 Microcode word
 --------------
@@ -604,7 +604,7 @@ Control format
 Sequencing rules:
 
 - A word with ``seq`` 1 (or 2) ends loop A (B). If the loop's count is above 1, the count falls by one and the next word fetched is the loop's first word, at no cost in cycles. Otherwise the count becomes 0 and fetch goes on in sequence. A loop body holds at least two words; a shorter one uses the count and start that stood before its set-up. Loops nest only as A inside B.
-- A branch is taken in the cycle after its word leaves the uIR: the next two words fetched (the delay slots) issue, then the target. A loop end in the second delay slot is ignored. ``WAIT``, ``HALT`` and branches in a delay slot act as ``NOP`` and set ``ctl_err[1]``.
+- A branch is taken in the cycle after its word leaves the uIR: the next two words fetched (the delay slots) issue, then the target. The two words after a conditional branch are delay slots whether or not it is taken. A loop end in the first delay slot acts, so the loop's first word becomes the second delay slot. A loop end in the second delay slot is ignored. ``WAIT``, ``HALT`` and branches in a delay slot act as ``NOP`` and set ``ctl_err[1]``.
 - ``WAIT`` is judged in cycle 1. If the flag is 1 it costs no cycle. Otherwise nothing more issues, the microcode SRAM stays disabled, ``ctl_waiting`` is 1, and the word after the ``WAIT`` is fetched again once the flag is 1; it issues two cycles after the flag rose at the sequencer.
 - A ``WAIT`` word must issue no unit operation, and every multiplier, FMA and load/store pipeline must be empty when it is in the uIR. Otherwise ``ctl_err[1]`` is set, whether or not the flag is 1, and the wait acts as written. Results that complete during a stall load their output registers; a result is never lost to a stall unless the program broke this rule.
 - ``CLRF`` of flags 0 to 4 requires both load/store pipelines to be empty and the same word to issue no load or store; otherwise it changes nothing and sets ``ctl_err[1]``. ``SETF`` of flags 0 to 4 changes nothing and sets ``ctl_err[1]``.

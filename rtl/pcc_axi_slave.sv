@@ -1,0 +1,545 @@
+module pcc_axi_slave (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       s_axi_awid,
+  input  logic [19:0]      s_axi_awaddr,
+  input  logic [7:0]       s_axi_awlen,
+  input  logic [2:0]       s_axi_awsize,
+  input  logic [1:0]       s_axi_awburst,
+  input  logic             s_axi_awvalid,
+  output logic             s_axi_awready,
+  input  logic [127:0]     s_axi_wdata,
+  input  logic [15:0]      s_axi_wstrb,
+  input  logic             s_axi_wlast,
+  input  logic             s_axi_wvalid,
+  output logic             s_axi_wready,
+  output logic [3:0]       s_axi_bid,
+  output logic [1:0]       s_axi_bresp,
+  output logic             s_axi_bvalid,
+  input  logic             s_axi_bready,
+  input  logic [3:0]       s_axi_arid,
+  input  logic [19:0]      s_axi_araddr,
+  input  logic [7:0]       s_axi_arlen,
+  input  logic [2:0]       s_axi_arsize,
+  input  logic [1:0]       s_axi_arburst,
+  input  logic             s_axi_arvalid,
+  output logic             s_axi_arready,
+  output logic [3:0]       s_axi_rid,
+  output logic [127:0]     s_axi_rdata,
+  output logic [1:0]       s_axi_rresp,
+  output logic             s_axi_rlast,
+  output logic             s_axi_rvalid,
+  input  logic             s_axi_rready,
+
+  output logic [3:0]       host_req,
+  output logic [3:0]       host_owned,
+  input  logic [3:0]       host_ready,
+  output logic             host_we,
+  output logic [12:0]      host_addr,
+  output logic [63:0]      host_wdata,
+  output logic [7:0]       host_wstrb,
+  output logic             host_last,
+  input  logic [3:0]       host_rvalid,
+  input  logic [3:0]       host_err,
+  input  logic [3:0][63:0] host_rdata,
+
+  output logic             store_req,
+  input  logic             store_ready,
+  output logic             store_we,
+  output logic [10:0]      store_row,
+  output logic [1:0]       store_word_en,
+  output logic [63:0]      store_wdata,
+  output logic [7:0]       store_wstrb,
+  input  logic             store_rvalid,
+  input  logic             store_err,
+  input  logic [63:0]      store_rdata
+);
+
+  localparam logic [1:0] BURST_FIXED = 2'd0;
+  localparam logic [1:0] BURST_INCR = 2'd1;
+  localparam logic [1:0] BURST_WRAP = 2'd2;
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+  localparam logic [1:0] RESP_DECERR = 2'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETUP,
+    WRITE,
+    WRITE_RESPONSE,
+    READ
+  } state_t;
+
+  // region code {mapped, store, cluster, page}, equal and mapped for two addresses in one region
+  function automatic logic [7:0] region_of(input logic [20:11] address);
+    logic [3:0] page;
+    page = address[15:12];
+    if (address[20:14] == 7'b0010000) begin
+      return 8'b1100_0000;
+    end else if ((address[20:18] == 3'b000) && (page <= pcc_pkg::PAGE_UCODE) &&
+                 ((page == pcc_pkg::PAGE_PAR) || (page == pcc_pkg::PAGE_UCODE) || !address[11])) begin
+      return {2'b10, address[17:16], page};
+    end else begin
+      return 8'd0;
+    end
+  endfunction
+
+  // byte lanes of one transfer on the 128-bit bus
+  function automatic logic [15:0] lane_mask(input logic [3:0] address, input logic [3:0] below);
+    logic [15:0] mask;
+    for (int k = 0; k < 16; k++) begin
+      mask[k] = (4'(k) >= address) && ((4'(k) & ~below) == (address & ~below));
+    end
+    return mask;
+  endfunction
+
+  state_t       state;
+  logic         prefer_read;
+
+  logic         aw_full;
+  logic [3:0]   aw_id;
+  logic [19:0]  aw_addr;
+  logic [7:0]   aw_len;
+  logic [2:0]   aw_size;
+  logic [1:0]   aw_burst;
+  logic         ar_full;
+  logic [3:0]   ar_id;
+  logic [19:0]  ar_addr;
+  logic [7:0]   ar_len;
+  logic [2:0]   ar_size;
+  logic [1:0]   ar_burst;
+  logic         aw_accept;
+  logic         ar_accept;
+
+  logic         w_open;
+  logic         w_full;
+  logic [127:0] w_data;
+  logic [15:0]  w_strb;
+  logic         w_last;
+  logic         w_accept;
+
+  logic         take_write;
+  logic         take_read;
+  logic         burst_write;
+  logic [3:0]   burst_id;
+  logic [7:0]   burst_len;
+  logic [2:0]   burst_size;
+  logic [1:0]   burst_type;
+  logic [19:0]  beat_addr;
+
+  logic [19:0]  aligned_start;
+  logic [12:0]  burst_bytes;
+  logic [20:11] last_block;
+  logic [7:0]   start_region;
+  logic         wrap_length_ok;
+  logic         range_ok;
+  logic         refused_next;
+
+  logic         refused;
+  logic [1:0]   refuse_resp;
+  logic         to_store;
+  logic [1:0]   cluster;
+  logic [3:0]   page;
+  logic [7:0]   wrap_mask;
+
+  logic [3:0]   step_mask;
+  logic [3:0]   take_step_mask;
+  logic [15:0]  lanes;
+  logic [15:0]  byte_select;
+  logic         low_sent;
+  logic         need_low;
+  logic         need_high;
+  logic         half;
+  logic [7:0]   half_bytes;
+  logic         access_valid;
+  logic         target_ready;
+  logic         accepted;
+  logic         beat_accesses_done;
+  logic [13:0]  incremented;
+  logic [19:0]  next_addr;
+
+  logic         write_beat_done;
+  logic         write_drained;
+  logic [3:0]   outstanding;
+  logic         response;
+  logic         response_err;
+  logic [63:0]  response_data;
+  logic         error_seen;
+
+  logic         issue_active;
+  logic [7:0]   issue_left;
+  logic         beat_issued;
+  logic         low_pending;
+  logic [63:0]  collect_low;
+  logic [63:0]  collect_high;
+  logic         collect_low_valid;
+  logic         collect_high_valid;
+  logic         read_move;
+  logic         refused_move;
+  logic         r_handshake;
+  logic         b_valid;
+  logic         r_valid;
+
+  // address channels, one holding register each
+  assign aw_accept = s_axi_awvalid && !aw_full;
+  assign ar_accept = s_axi_arvalid && !ar_full;
+  assign s_axi_awready = !aw_full && rst_n;
+  assign s_axi_arready = !ar_full && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (aw_accept) begin
+      aw_id <= s_axi_awid;
+      aw_addr <= s_axi_awaddr;
+      aw_len <= s_axi_awlen;
+      aw_size <= s_axi_awsize;
+      aw_burst <= s_axi_awburst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_accept) begin
+      ar_id <= s_axi_arid;
+      ar_addr <= s_axi_araddr;
+      ar_len <= s_axi_arlen;
+      ar_size <= s_axi_arsize;
+      ar_burst <= s_axi_arburst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_full <= 1'b0;
+      ar_full <= 1'b0;
+    end else begin
+      if (aw_accept) begin
+        aw_full <= 1'b1;
+      end else if (take_write) begin
+        aw_full <= 1'b0;
+      end
+      if (ar_accept) begin
+        ar_full <= 1'b1;
+      end else if (take_read) begin
+        ar_full <= 1'b0;
+      end
+    end
+  end
+
+  // one burst at a time, write first after reset, then alternating
+  assign take_write = (state == IDLE) && aw_full && (!ar_full || !prefer_read);
+  assign take_read = (state == IDLE) && ar_full && !take_write;
+
+  always_ff @(posedge clk) begin
+    if (take_write || take_read) begin
+      burst_write <= take_write;
+      burst_id <= take_write ? aw_id : ar_id;
+      burst_len <= take_write ? aw_len : ar_len;
+      burst_size <= take_write ? aw_size : ar_size;
+      burst_type <= take_write ? aw_burst : ar_burst;
+      step_mask <= take_step_mask;
+    end
+  end
+
+  assign take_step_mask = 4'((5'd1 << (take_write ? aw_size : ar_size)) - 5'd1);
+
+  // burst checks
+  assign aligned_start = beat_addr & ~{16'd0, step_mask};
+  assign burst_bytes = 13'({5'd0, burst_len} + 13'd1) << burst_size;
+  assign last_block = 10'(({1'b0, aligned_start} + {8'd0, burst_bytes} - 21'd1) >> 11);
+  assign start_region = region_of({1'b0, aligned_start[19:11]});
+  assign wrap_length_ok = (burst_len == 8'd1) || (burst_len == 8'd3) || (burst_len == 8'd7) || (burst_len == 8'd15);
+  assign range_ok = (burst_type != BURST_INCR) || (region_of(last_block) == start_region);
+  assign refused_next = !start_region[7] || (burst_size > 3'd4) || (burst_type == 2'd3) ||
+                        ((burst_type == BURST_WRAP) && !wrap_length_ok) || !range_ok;
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      refused <= refused_next;
+      refuse_resp <= start_region[7] ? RESP_SLVERR : RESP_DECERR;
+      to_store <= start_region[6];
+      cluster <= start_region[5:4];
+      page <= start_region[3:0];
+      wrap_mask <= burst_bytes[7:0] - 8'd1;
+    end
+  end
+
+  // accesses of the current beat, low half first
+  assign byte_select = burst_write ? (w_strb & lanes) : lanes;
+  assign need_low = (byte_select[7:0] != 8'h00) && !low_sent;
+  assign need_high = byte_select[15:8] != 8'h00;
+  assign half = !need_low;
+  assign half_bytes = half ? byte_select[15:8] : byte_select[7:0];
+
+  assign access_valid = !refused && (need_low || need_high) &&
+                        (((state == WRITE) && w_full) || ((state == READ) && issue_active && !beat_issued));
+  assign target_ready = to_store ? store_ready : host_ready[cluster];
+  assign accepted = access_valid && target_ready;
+  assign beat_accesses_done = accepted && (half || !need_high);
+
+  assign host_req = {4{access_valid && !to_store}} & (4'b0001 << cluster);
+  assign host_we = burst_write;
+  assign host_addr = {page, beat_addr[11:4], half};
+  assign host_wdata = half ? w_data[127:64] : w_data[63:0];
+  assign host_wstrb = half_bytes;
+  assign host_last = (page == pcc_pkg::PAGE_UCODE) && half;
+
+  assign store_req = access_valid && to_store;
+  assign store_we = burst_write;
+  assign store_row = {beat_addr[13:4], half};
+  assign store_word_en = {half_bytes[7:4] != 4'h0, half_bytes[3:0] != 4'h0};
+  assign store_wdata = host_wdata;
+  assign store_wstrb = half_bytes;
+
+  // next beat address, inside one region of at most 16 KB
+  assign incremented = (beat_addr[13:0] | {10'd0, step_mask}) + 14'd1;
+
+  always_comb begin
+    case (burst_type)
+      BURST_FIXED: next_addr = beat_addr;
+      BURST_WRAP: next_addr = {beat_addr[19:8], (beat_addr[7:0] & ~wrap_mask) | (incremented[7:0] & wrap_mask)};
+      default: next_addr = {beat_addr[19:14], incremented};
+    endcase
+  end
+
+  assign write_beat_done = (state == WRITE) && w_full && (refused || !(need_low || need_high) || beat_accesses_done);
+
+  // byte lanes of the beat are registered with its address
+  always_ff @(posedge clk) begin
+    if (take_write || take_read || write_beat_done || (beat_accesses_done && (state == READ))) begin
+      if (take_write || take_read) begin
+        beat_addr <= take_write ? aw_addr : ar_addr;
+        lanes <= lane_mask(take_write ? aw_addr[3:0] : ar_addr[3:0], take_step_mask);
+      end else begin
+        beat_addr <= next_addr;
+        lanes <= lane_mask(next_addr[3:0], step_mask);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_sent <= 1'b0;
+    end else if (write_beat_done || beat_accesses_done) begin
+      low_sent <= 1'b0;
+    end else if (accepted) begin
+      low_sent <= 1'b1;
+    end
+  end
+
+  // write data, one beat buffered
+  assign w_accept = s_axi_wvalid && w_open && !w_full;
+  assign s_axi_wready = w_open && !w_full && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (w_accept) begin
+      w_data <= s_axi_wdata;
+      w_strb <= s_axi_wstrb;
+      w_last <= s_axi_wlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_open <= 1'b0;
+      w_full <= 1'b0;
+      write_drained <= 1'b0;
+    end else begin
+      if ((state == SETUP) && burst_write) begin
+        w_open <= 1'b1;
+      end else if (w_accept && s_axi_wlast) begin
+        w_open <= 1'b0;
+      end
+      if (w_accept) begin
+        w_full <= 1'b1;
+      end else if (write_beat_done) begin
+        w_full <= 1'b0;
+      end
+      if (state == SETUP) begin
+        write_drained <= 1'b0;
+      end else if (write_beat_done && w_last) begin
+        write_drained <= 1'b1;
+      end
+    end
+  end
+
+  // responses of the target, in order
+  assign response = to_store ? store_rvalid : host_rvalid[cluster];
+  assign response_err = to_store ? store_err : host_err[cluster];
+  assign response_data = to_store ? store_rdata : host_rdata[cluster];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 4'd0;
+      error_seen <= 1'b0;
+    end else begin
+      outstanding <= outstanding + {3'd0, accepted} - {3'd0, response};
+      if ((state == SETUP) || read_move) begin
+        error_seen <= 1'b0;
+      end else if (response && response_err) begin
+        error_seen <= 1'b1;
+      end
+    end
+  end
+
+  // read beats are issued, collected, then moved to the R register
+  assign read_move = (state == READ) && !refused && beat_issued && (outstanding == 4'd0) && !r_valid;
+  assign refused_move = (state == READ) && refused && issue_active && !r_valid;
+  assign r_handshake = r_valid && s_axi_rready;
+
+  always_ff @(posedge clk) begin
+    if ((state == SETUP) || (beat_accesses_done && (state == READ)) || refused_move) begin
+      issue_left <= (state == SETUP) ? burst_len : issue_left - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_active <= 1'b0;
+      beat_issued <= 1'b0;
+      low_pending <= 1'b0;
+      collect_low_valid <= 1'b0;
+      collect_high_valid <= 1'b0;
+    end else begin
+      if ((state == SETUP) && !burst_write) begin
+        issue_active <= 1'b1;
+      end else if (((beat_accesses_done && (state == READ)) || refused_move) && (issue_left == 8'd0)) begin
+        issue_active <= 1'b0;
+      end
+      if (read_move) begin
+        beat_issued <= 1'b0;
+      end else if (beat_accesses_done && (state == READ)) begin
+        beat_issued <= 1'b1;
+      end
+      if (accepted && !half && (state == READ)) begin
+        low_pending <= 1'b1;
+      end else if (response) begin
+        low_pending <= 1'b0;
+      end
+      if (read_move) begin
+        collect_low_valid <= 1'b0;
+        collect_high_valid <= 1'b0;
+      end else if (response && (state == READ)) begin
+        collect_low_valid <= collect_low_valid || low_pending;
+        collect_high_valid <= collect_high_valid || !low_pending;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response && (state == READ) && low_pending) begin
+      collect_low <= response_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response && (state == READ) && !low_pending) begin
+      collect_high <= response_data;
+    end
+  end
+
+  // R channel register
+  always_ff @(posedge clk) begin
+    if (read_move || refused_move) begin
+      s_axi_rdata[63:0] <= (read_move && collect_low_valid) ? collect_low : 64'd0;
+      s_axi_rdata[127:64] <= (read_move && collect_high_valid) ? collect_high : 64'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || read_move || refused_move) begin
+      if (!rst_n) begin
+        s_axi_rid <= 4'd0;
+        s_axi_rresp <= RESP_OKAY;
+        s_axi_rlast <= 1'b0;
+      end else begin
+        s_axi_rid <= burst_id;
+        s_axi_rresp <= refused ? refuse_resp : (error_seen ? RESP_SLVERR : RESP_OKAY);
+        s_axi_rlast <= refused ? (issue_left == 8'd0) : !issue_active;
+      end
+    end
+  end
+
+  // valid outputs fall with the core reset itself
+  assign s_axi_bvalid = b_valid && rst_n;
+  assign s_axi_rvalid = r_valid && rst_n;
+
+  // B channel register
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == WRITE && write_drained && (outstanding == 4'd0))) begin
+      if (!rst_n) begin
+        s_axi_bid <= 4'd0;
+        s_axi_bresp <= RESP_OKAY;
+      end else begin
+        s_axi_bid <= burst_id;
+        s_axi_bresp <= refused ? refuse_resp : (error_seen ? RESP_SLVERR : RESP_OKAY);
+      end
+    end
+  end
+
+  // the fan-out keeps off a cluster for the whole of an axi burst to it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_owned <= 4'h0;
+    end else if (state == SETUP) begin
+      host_owned <= (refused_next || start_region[6]) ? 4'h0 : (4'b0001 << start_region[5:4]);
+    end else if (state == IDLE) begin
+      host_owned <= 4'h0;
+    end
+  end
+
+  // burst state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      prefer_read <= 1'b0;
+      b_valid <= 1'b0;
+      r_valid <= 1'b0;
+    end else begin
+      if (take_write) begin
+        prefer_read <= 1'b1;
+      end else if (take_read) begin
+        prefer_read <= 1'b0;
+      end
+      if (read_move || refused_move) begin
+        r_valid <= 1'b1;
+      end else if (r_handshake) begin
+        r_valid <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          if (take_write || take_read) begin
+            state <= SETUP;
+          end
+        end
+        SETUP: begin
+          if (burst_write) begin
+            state <= WRITE;
+          end else begin
+            state <= READ;
+          end
+        end
+        WRITE: begin
+          if (write_drained && (outstanding == 4'd0)) begin
+            state <= WRITE_RESPONSE;
+            b_valid <= 1'b1;
+          end
+        end
+        WRITE_RESPONSE: begin
+          if (s_axi_bready) begin
+            state <= IDLE;
+            b_valid <= 1'b0;
+          end
+        end
+        READ: begin
+          if (r_handshake && s_axi_rlast) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

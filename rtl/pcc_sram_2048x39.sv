@@ -1,0 +1,34 @@
+module pcc_sram_2048x39 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata
+);
+
+  logic enable;
+  logic macro_clk;
+
+  // no macro access during scan shift
+  assign enable = ce & ~scan_en;
+
+  pcc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  // read data is valid only in the cycle after an access
+  fakeram7_2048x39 u_macro (
+    .rd_out(rdata),
+    .addr_in(addr),
+    .we_in(we),
+    .wd_in(wdata),
+    .clk(macro_clk),
+    .ce_in(enable)
+  );
+
+endmodule
