@@ -56,6 +56,7 @@
       "rtl/pcc_thru_pipe.sv",
       "rtl/pcc_reset_sync.sv",
       "rtl/pcc_top.sv",
+      "tb/pcc_tb_pkg.sv",
       "tb/pcc_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=one_cluster",
+      "+test=resets",
+      "+test=axi",
+      "+test=narrow",
+      "+test=ecc",
+      "+test=flags",
+      "+test=sweep",
+      "+test=sched",
+      "+test=thru"
     ],
     "instance": "dut.u_cluster0"
   },

@@ -68,6 +68,7 @@
   "bench": {
     "top": "pcc_tb",
     "files": [
+      "tb/pcc_tb_pkg.sv",
       "tb/pcc_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=one_cluster",
+      "+test=resets",
+      "+test=axi",
+      "+test=narrow",
+      "+test=ecc",
+      "+test=flags",
+      "+test=sweep",
+      "+test=sched",
+      "+test=thru"
     ]
   },
   "spec": "doc/specification.rst",
@@ -85,7 +96,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "pcc_cluster"
   ],
   "platform": "asap7",
   "flow": {

@@ -149,7 +149,7 @@ The slave handles one burst at a time. When a read and a write address are both 
 Accepted accesses and their responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat of a cluster region becomes one or two 64-bit host accesses (the low half ``addr[3]=0`` and the high half), each only for a half whose strobes are not all zero on a write. Each access can fail by the rules of the host port below. A write burst answers ``SLVERR`` if any of its accesses failed, else ``OKAY``; the accesses that did not fail take effect. A read beat answers ``SLVERR`` if either of its accesses failed, and a failed half reads as zero.
+Each beat of a cluster region becomes one or two 64-bit host accesses (the low half ``addr[3]=0`` and the high half). A write sends only the halves whose strobes are not all zero, except that a microcode write always sends both halves. Each access can fail by the rules of the host port below. A write burst answers ``SLVERR`` if any of its accesses failed, else ``OKAY``; the accesses that did not fail take effect. A read beat answers ``SLVERR`` if either of its accesses failed, and a failed half reads as zero.
 
 A microcode beat carries one whole 128-bit word: the low half is sent first and the high half second, marked with ``host_last``. A microcode write whose 16 strobes are not all 1 is refused by the cluster and changes nothing.
 

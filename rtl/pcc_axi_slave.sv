@@ -150,6 +150,7 @@ module pcc_axi_slave (
   logic         low_sent;
   logic         need_low;
   logic         need_high;
+  logic         ucode_write;
   logic         half;
   logic [7:0]   half_bytes;
   logic         access_valid;
@@ -265,8 +266,12 @@ module pcc_axi_slave (
 
   // accesses of the current beat, low half first
   assign byte_select = burst_write ? (w_strb & lanes) : lanes;
-  assign need_low = (byte_select[7:0] != 8'h00) && !low_sent;
-  assign need_high = byte_select[15:8] != 8'h00;
+
+  // a microcode beat always sends both halves, so that the cluster refuses a
+  // partial one and never completes a word from two different beats
+  assign ucode_write = burst_write && !to_store && (page == pcc_pkg::PAGE_UCODE);
+  assign need_low = ((byte_select[7:0] != 8'h00) || ucode_write) && !low_sent;
+  assign need_high = (byte_select[15:8] != 8'h00) || ucode_write;
   assign half = !need_low;
   assign half_bytes = half ? byte_select[15:8] : byte_select[7:0];
 

@@ -23,6 +23,15 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# the bench instantiates the whole top around the cluster
+[[macro]]
+name = "fakeram7_2048x39"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # partition budgets: 60% of the period belongs to the top on each side
 [[timing.port]]
 name = ["host_*", "ctl_*"]
