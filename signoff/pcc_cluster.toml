@@ -34,8 +34,15 @@ to_ns = "power_to_ns"
 
 # partition budgets: 60% of the period belongs to the top on each side
 [[timing.port]]
-name = ["host_*", "ctl_*"]
+name = ["host_*", "ctl_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+# shift keeps the functional budgets; scan ports have 60% of the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
 input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.75]
 

@@ -1,0 +1,36 @@
+# implementation flow: synthesis, floorplan, power grid and placement per level
+include flow/flow.mk
+-include flow/backend.mk
+include scripts/checks.mk
+
+SIGNOFF_OUT := build/signoff_runs
+
+.PHONY: cases model-check bench mutants early signoff
+
+# model and generated test cases
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/selftest.py
+
+# sources and bench at both levels, then mutants and coverage
+bench:
+	signoff run signoff/pcc_cluster.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_cluster
+	signoff run signoff/pcc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_top
+
+mutants:
+	signoff run signoff/pcc_cluster.toml --only coverage,mutants --out $(SIGNOFF_OUT)/mutants_cluster
+	signoff run signoff/pcc_top.toml --only coverage,mutants --out $(SIGNOFF_OUT)/mutants_top
+
+# constraints and taps on the placed databases
+early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb
+	signoff run signoff/pcc_cluster.toml --early $(CLUSTER_BUILD)/place.odb --out $(SIGNOFF_OUT)/early_cluster
+	signoff run signoff/pcc_top.toml --early $(TOP_BUILD)/place.odb --out $(SIGNOFF_OUT)/early_top
+
+# every level to GDS, the cluster first, then the sign-off command and the
+# project's own checks
+signoff: final-cluster abstract-routed-cluster final-top
+	signoff run signoff/pcc_cluster.toml
+	signoff run signoff/pcc_top.toml
+	$(MAKE) check-own

@@ -1,0 +1,66 @@
+# back end after placement: clock tree, routing, GDS and the routed cluster's abstract
+BACKEND_THREADS ?= 8
+BACKEND_ENV := THREADS=$(BACKEND_THREADS)
+KLAYOUT := klayout -zz
+CLUSTER_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(macro).lef)
+TOP_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_PLATFORM)/lef/fakeram7_2048x39.lef $(CLUSTER_BUILD)/abstract/pcc_cluster.lef
+CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+.PHONY: cts-cluster route-cluster final-cluster abstract-routed-cluster cts-top route-top final-top
+
+cts-cluster: $(CLUSTER_BUILD)/cts.odb
+route-cluster: $(CLUSTER_BUILD)/final.odb
+final-cluster: $(CLUSTER_BUILD)/final.gds
+abstract-routed-cluster: $(CLUSTER_BUILD)/abstract/routed.stamp
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/final.odb
+final-top: $(TOP_BUILD)/final.gds
+
+# the layout is streamed with the platform's layer map from a technology
+# file whose LEF paths count from the DEF's folder; from anywhere else the
+# GDS loses its vias with only a warning. the SRAMs have no layout.
+define stream_gds
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(dir $(2))klayout.lyt --reference-dir $(dir $(2)) --lef-files $(3)
+	$(call run_stage,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -rd design_name=$(1) -rd in_def=$(2) \
+	  -rd in_files="$(4)" -rd seal_file= -rd out_file=$(5) -rd tech_file=$(dir $(2))klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(dir $(2))gds.log)
+endef
+
+# cluster
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/place.odb flow/pcc_cluster/clock.tcl constraints/pcc_cluster.func.sdc
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_cluster/clock.tcl,$(CLUSTER_BUILD)/cts.log)
+	@grep "FLW-00[26][01]" $(CLUSTER_BUILD)/cts.log
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/cts.odb flow/pcc_cluster/route.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_cluster/route.tcl,$(CLUSTER_BUILD)/route.log)
+	@grep "FLW-007[02]" $(CLUSTER_BUILD)/route.log
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb
+	$(call stream_gds,pcc_cluster,$(CLUSTER_BUILD)/final.def,$(CLUSTER_LEFS),$(CELL_GDS),$@)
+
+# views from the routed cluster, one corner a session
+$(CLUSTER_BUILD)/abstract/routed.stamp: $(CLUSTER_BUILD)/final.odb flow/pcc_cluster/abstract_routed.tcl \
+    $(CLUSTER_BUILD)/abstract/pcc_cluster.func.sdc
+	$(call run_stage,$(BACKEND_ENV) CORNERS=slow $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/slow.log)
+	$(call run_stage,$(BACKEND_ENV) CORNERS=fast $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/fast.log)
+	$(call run_stage,$(BACKEND_ENV) CORNERS=typical $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/typical.log)
+	python3 flow/common/abstract_buses.py $(CLUSTER_BUILD)/abstract/pcc_cluster.lef \
+	  $(foreach corner,$(CORNERS),$(CLUSTER_BUILD)/abstract/pcc_cluster_$(corner).lib)
+	@touch $@
+
+# top, on the routed cluster's views
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl constraints/pcc_top.func.sdc
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/clock.tcl,$(TOP_BUILD)/cts.log)
+	@grep "FLW-00[26][01]" $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/route.tcl,$(TOP_BUILD)/route.log)
+	@grep "FLW-007[02]" $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds
+	$(call stream_gds,pcc_top,$(TOP_BUILD)/final.def,$(TOP_LEFS),$(CELL_GDS) $(CLUSTER_BUILD)/final.gds,$@)

@@ -1,0 +1,21 @@
+source flow/pcc_cluster/setup.tcl
+read_db $build/final.odb
+design_settings
+set corner [lindex $corners 0]
+set views $build/abstract
+
+# the built tree and extracted parasitics; the SDC has no driving cell, so
+# no arc carries the clock port's driver. the SPEF is read again after the
+# SDC, whose loads would otherwise be timed wrongly.
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc $views/pcc_cluster.func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+
+write_timing_model -library_name pcc_cluster_$corner $views/pcc_cluster_$corner.lib
+report_clock_latency
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/pcc_cluster.lef
+}

@@ -1,0 +1,15 @@
+source flow/pcc_cluster/setup.tcl
+read_db $build/$::env(ECO_SOURCE).odb
+design_settings
+read_sdc constraints/pcc_cluster.func.sdc
+
+# changes made here are kept in eco/ as scripts on the frozen database;
+# the frozen RTL and flow scripts stay as they are.
+foreach script [lsort [glob -nocomplain eco/pcc_cluster_*.tcl]] {
+  source $script
+}
+
+detailed_placement
+check_placement
+global_connect
+write_db $build/eco.odb

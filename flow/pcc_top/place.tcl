@@ -1,0 +1,63 @@
+source flow/pcc_top/setup.tcl
+source flow/common/scan.tcl
+read_db $build/pdn.odb
+design_settings
+read_sdc constraints/pcc_top.func.sdc
+
+# pins follow the logic once it has a first position
+global_placement -skip_io -density 0.6
+place_top_pins
+
+global_placement -timing_driven -density 0.6
+
+# eight clk chains each take a top segment ahead of the clusters' chains,
+# which the RTL already strings together; the pclk flops form the ninth.
+set groups [scan_flops_by_clock]
+set lengths {}
+set chain 0
+foreach members [scan_order [dict get $groups clk] 8] {
+  scan_thread $members [scan_port scan_in $chain]
+  lappend lengths [llength $members]
+  incr chain
+}
+set apb_flops [dict get $groups pclk]
+scan_thread [lindex [scan_order $apb_flops 1] 0] [scan_port scan_in 8] [scan_port scan_out 8]
+lappend lengths [llength $apb_flops]
+utl::info FLW 40 "scan: top segments of [join $lengths {, }] flops"
+foreach clock [dict keys $groups] {
+  if {$clock ni {clk pclk}} {
+    utl::error FLW 41 "scan: [llength [dict get $groups $clock]] flops clocked from '$clock'"
+  }
+}
+global_connect
+write_db $build/global_place.odb
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# the functional SDC holds the test controls constant, and buffer_ports and
+# repair_design pass over constant nets: free them for the repair of their
+# trees, then hold them again for timing.
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_buffer
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# legalization moves cells by tens of microns next to the macros, so
+# timing is repaired once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+global_connect
+source flow/common/report.tcl
+write_db $build/place.odb

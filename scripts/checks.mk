@@ -1,0 +1,41 @@
+# project checks that the sign-off command does not make
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+XCHECK_VIEWS ?= rtl synth
+POWER_STAGE ?= latest
+GATING_STAGE ?= latest
+
+# A check that dies without its verdict line still fails with one.
+define run_check
+	@mkdir -p build/checks
+	@($(2)) > build/checks/$(1).log 2>&1; status=$$?; \
+	  grep -v "^\[WARNING\|^\[INFO\|^OpenSTA\|^Copyright\|^License\|^This is free\|^under certain\|^This program" \
+	    build/checks/$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -q " FAIL" build/checks/$(1).log; then \
+	    echo "$(1) FAIL: exited with status $$status, no verdict"; fi; \
+	  exit $$status
+endef
+
+.PHONY: check-xprop check-gating check-util check-clock check-power check-scan check-flat check-own
+
+check-xprop:
+	$(call run_check,xprop,scripts/xcheck.sh $(XCHECK_VIEWS))
+
+check-gating:
+	$(call run_check,gating,python3 scripts/gating.py --stage $(GATING_STAGE))
+
+check-util:
+	$(call run_check,util,$(CHECK_OPENROAD) scripts/utilization.tcl)
+
+check-clock:
+	$(call run_check,clock,$(CHECK_OPENROAD) scripts/clock_report.tcl)
+
+check-power:
+	$(call run_check,power,TMPDIR=/tmp python3 scripts/power.py --stage $(POWER_STAGE))
+
+check-scan:
+	$(call run_check,scan,python3 scripts/scan_flush.py --level pcc_top)
+
+check-flat:
+	$(call run_check,flat,sta -no_init -exit scripts/flat_timing.tcl)
+
+check-own: check-xprop check-gating check-util check-clock check-power check-scan check-flat

@@ -1,0 +1,140 @@
+# usage: [CLOCK_SELFTEST_BAD=1] openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set work build/checks/clock
+file mkdir $work
+set macros {
+  pcc_cluster {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+  pcc_top {fakeram7_2048x39}
+}
+
+proc tree_database {level} {
+  # the self-test judges the placed cluster, which has no tree
+  if {[info exists ::env(CLOCK_SELFTEST_BAD)] && $::env(CLOCK_SELFTEST_BAD) && $level eq "pcc_cluster"} {
+    return build/flow/pcc_cluster/place.odb
+  }
+  foreach name {final route clock cts} {
+    set path build/flow/$level/$name.odb
+    if {[file exists $path] && [file size $path] > 0} {
+      return $path
+    }
+  }
+  return ""
+}
+
+proc first_file {paths} {
+  foreach path $paths {
+    if {[file exists $path] && [file size $path] > 0} {
+      return $path
+    }
+  }
+  return ""
+}
+
+# One level at one corner. Each corner is read in a session of its own,
+# because several corners in one session mix their clock latencies.
+if {[info exists ::env(CLOCK_LEVEL)]} {
+  set level $::env(CLOCK_LEVEL)
+  set corner $::env(CLOCK_CORNER)
+  set suffix [dict get {slow SS fast FF} $corner]
+  set database [tree_database $level]
+
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${suffix}_nldm_2\[12\]*.lib*]] {
+    read_liberty $lib
+  }
+  foreach macro [dict get $macros $level] {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  if {$level eq "pcc_top"} {
+    read_liberty build/flow/pcc_cluster/abstract/pcc_cluster_$corner.lib
+  }
+  read_db $database
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+
+  set spef [first_file [list build/flow/$level/final_$corner.spef build/flow/$level/$corner.spef build/flow/$level/final.spef]]
+  if {$spef ne ""} {
+    read_spef $spef
+    set parasitics $spef
+  } else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  }
+
+  # without a tree the clock port drives every gate and register itself
+  set root [[[ord::get_db_block] findBTerm clk] getNet]
+  set root_loads [llength [$root getITerms]]
+  if {$root_loads > 16} {
+    puts "CLOCK RESULT $level $corner no_tree root_loads=$root_loads"
+    exit 1
+  }
+
+  # report_clock_skew -clocks fails in this build, so every clock is reported
+  report_clock_skew -setup -digits 1 > $work/${level}_$corner.skew_setup.rpt
+  report_clock_skew -hold -digits 1 > $work/${level}_$corner.skew_hold.rpt
+  report_clock_latency -clocks clk -digits 1 > $work/${level}_$corner.latency.rpt
+  set setup_skew ""
+  set hold_skew ""
+  set latency ""
+  foreach {name pattern} {
+    setup_skew {Clock clk\n(?:[^\n]*\n)*?\s*(-?[0-9.]+) setup skew}
+    hold_skew {Clock clk\n(?:[^\n]*\n)*?\s*(-?[0-9.]+) hold skew}
+  } {
+    set handle [open $work/${level}_$corner.skew_[lindex [split $name _] 0].rpt]
+    regexp $pattern [read $handle] -> $name
+    close $handle
+  }
+  set handle [open $work/${level}_$corner.latency.rpt]
+  regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} [read $handle] -> latency_min latency_max
+  close $handle
+  if {$setup_skew eq "" || $hold_skew eq "" || ![info exists latency_max]} {
+    puts "CLOCK RESULT $level $corner unparsed"
+    exit 1
+  }
+  puts [format "CLOCK RESULT %s %s ok setup_skew_ps=%.1f hold_skew_ps=%.1f latency_min_ps=%.1f latency_max_ps=%.1f parasitics=%s" \
+    $level $corner $setup_skew [expr {abs($hold_skew)}] $latency_min $latency_max [string map {" " _} $parasitics]]
+  exit 0
+}
+
+# one session per level and corner
+set failed 0
+set figures {}
+foreach level {pcc_cluster pcc_top} {
+  set database [tree_database $level]
+  if {$database eq ""} {
+    puts "$level: no clock tree yet (no final, route, clock or cts database under build/flow/$level)"
+    set failed 1
+    continue
+  }
+  foreach corner {slow fast} {
+    set log $work/${level}_$corner.log
+    catch {exec env CLOCK_LEVEL=$level CLOCK_CORNER=$corner openroad -no_init -no_splash -threads 1 \
+      -exit [info script] > $log 2>&1}
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {CLOCK RESULT (\S+) (\S+) (\S+)([^\n]*)} $text -> - - state values]} {
+      puts "$level $corner: no result, the session crashed (see $log)"
+      set failed 1
+    } elseif {$state eq "no_tree"} {
+      puts "$level $corner: no clock tree in $database ($values)"
+      set failed 1
+    } elseif {$state ne "ok"} {
+      puts "$level $corner: report not parsed (see $log)"
+      set failed 1
+    } else {
+      puts "$level $corner:$values from $database"
+      regexp {setup_skew_ps=(\S+)} $values -> skew
+      regexp {latency_max_ps=(\S+)} $values -> latency
+      lappend figures "${level}_${corner}_skew_ps=$skew ${level}_${corner}_latency_ps=$latency"
+    }
+  }
+}
+
+if {$failed} {
+  puts "CLOCK FAIL: [expr {[llength $figures] ? [join $figures { }] : {no clock tree figures}}]"
+  exit 1
+}
+puts "CLOCK PASS: [join $figures { }]"

@@ -1,0 +1,121 @@
+# usage: [FLAT_NETLIST=synth] sta -no_init -exit scripts/flat_timing.tcl
+#
+# FLAT_NETLIST=synth times the synthesized netlists without parasitics, to
+# try the script before routing, and that run always fails.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set work build/checks/flat
+file mkdir $work
+set clusters {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
+set netlist_stage [expr {[info exists ::env(FLAT_NETLIST)] ? $::env(FLAT_NETLIST) : "final"}]
+
+proc first_file {paths} {
+  foreach path $paths {
+    if {[file exists $path] && [file size $path] > 0} {
+      return $path
+    }
+  }
+  return ""
+}
+
+proc netlist_of {level stage} {
+  if {$stage eq "synth"} {
+    return [first_file [list build/flow/$level/synth.v]]
+  }
+  return [first_file [list build/signoff/$level/layout/final.v build/flow/$level/final.v]]
+}
+
+proc spef_of {level corner} {
+  return [first_file [list build/signoff/$level/parasitics/$corner.spef \
+    build/flow/$level/final_$corner.spef build/flow/$level/$corner.spef]]
+}
+
+# One corner and mode. Each corner is read in a session of its own,
+# because several corners in one session mix their clock latencies.
+if {[info exists ::env(FLAT_CORNER)]} {
+  set corner $::env(FLAT_CORNER)
+  set mode $::env(FLAT_MODE)
+  set suffix [dict get {slow SS fast FF} $corner]
+
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_${suffix}_nldm_2\[12\]*.lib*]] {
+    read_liberty $lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_2048x39} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  foreach level {pcc_cluster pcc_top} {
+    set joined $work/${level}_$netlist_stage.v
+    exec python3 scripts/netlist_ports.py [netlist_of $level $netlist_stage] $joined
+    read_verilog $joined
+  }
+  link_design pcc_top
+  read_sdc constraints/pcc_top.$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  set annotated 0
+  if {$netlist_stage ne "synth"} {
+    read_spef [spef_of pcc_top $corner]
+    foreach instance $clusters {
+      read_spef -path $instance [spef_of pcc_cluster $corner]
+    }
+    set annotated 1
+  }
+
+  report_checks -path_delay max -group_path_count 5 -digits 1 > $work/${corner}_$mode.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $work/${corner}_$mode.hold.rpt
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "FLAT RESULT %s %s setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wns_ps=%.1f annotated=%d" \
+    $corner $mode $setup $setup_total $hold $annotated]
+  exit 0
+}
+
+# one session per corner and mode
+set failed 0
+set missing {}
+foreach level {pcc_top pcc_cluster} {
+  if {[netlist_of $level $netlist_stage] eq ""} {
+    lappend missing "$level $netlist_stage netlist"
+  }
+  if {$netlist_stage ne "synth"} {
+    foreach corner {slow fast} {
+      if {[spef_of $level $corner] eq ""} {
+        lappend missing "$level $corner SPEF"
+      }
+    }
+  }
+}
+if {[llength $missing]} {
+  puts "FLAT TIMING FAIL: no routed data yet (missing [join $missing {, }])"
+  exit 1
+}
+
+set figures {}
+foreach corner {slow fast} {
+  foreach mode {func shift} {
+    set log $work/${corner}_$mode.log
+    catch {exec env FLAT_CORNER=$corner FLAT_MODE=$mode sta -no_init -exit [info script] > $log 2>&1}
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {FLAT RESULT \S+ \S+ setup_wns_ps=(\S+) setup_tns_ps=(\S+) hold_wns_ps=(\S+) annotated=(\d)} \
+      $text -> setup total hold annotated]} {
+      puts "$corner $mode: no result, the session failed (see $log)"
+      set failed 1
+      continue
+    }
+    puts "$corner $mode: setup WNS $setup ps, TNS $total ps, hold WNS $hold ps"
+    if {$setup < 0 || $hold < 0 || !$annotated} {
+      set failed 1
+    }
+    lappend figures "${corner}_${mode}_setup_ps=$setup ${corner}_${mode}_hold_ps=$hold"
+  }
+}
+
+if {$netlist_stage eq "synth"} {
+  puts "FLAT TIMING FAIL: synthesized netlists without parasitics, a trial only: [join $figures { }]"
+  exit 1
+}
+puts "FLAT TIMING [expr {$failed ? {FAIL} : {PASS}}]: [join $figures { }]"
+exit $failed
