@@ -196,9 +196,89 @@ Clocks and resets
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is 1, ``test_mode`` is 1, every clock gate passes its clock through its test enable, the reset synchronizers are bypassed and every SRAM chip enable is held low.
 
-``rst_n`` asserts asynchronously and is released through a two-flop synchronizer, then registered once more for each cluster. Every other core flop is reset synchronously by that signal, so that every flop has a scan twin. Only the synchronizers are asynchronous. A flop with a reset runs on an ungated clock or behind a clock gate whose test enable is driven by ``scan_en`` or by the core reset, so that the reset reaches it while its functional enable is 0.
+``rst_n`` asserts asynchronously and is released through a two-flop synchronizer, then registered once more for each cluster. Every other core flop is reset synchronously by that signal, so that every flop has a scan twin. Only the synchronizers are asynchronous. A flop with a reset runs on an ungated clock, or behind a clock gate whose enable includes the reset (a register that must read zero after reset but otherwise loads under an enable), so that the reset reaches it while its functional enable is 0. Data registers have no reset.
 
 A core reset alone empties the clusters, the AXI slave, the store's pipeline and the fan-out, clears every owner flag and counter, and leaves the memories' contents as they were. AXI ready outputs and ``cam_out_valid`` are 0 while it lasts. APB accesses to the core domain end with ``apb_pslverr``; APB-domain registers still answer. An APB reset alone resets the APB domain and leaves the core running; a request that the core has already seen is performed.
+
+Sizes
+-----
+
+At the first synthesis with ``FMA_UNITS`` = 2 the cluster holds 24,497 cells with buffers and ties aside (25,921 in all, 2,541 flops, 62 clock gates, 7 SRAMs), and the top's own logic 9,142 cells (2,616 flops, 68 clock gates, 2 SRAMs). One FMA unit is about 3,300 cells and its three operand selects about 1,500, so ``FMA_UNITS`` = 1 would give about 19,700 cells per cluster. Two units come nearest the planned 24,000 and meet the throughput goal, so ``FMA_UNITS`` is 2. The top's own logic is 4,900 cells below the planned 14,000, because the plan's estimate included synchronizer and bus logic that came out smaller. The planned size of the top's own logic is therefore restated as about 9,200 cells; the locked limit of 28,000 still applies. The chip holds about 107,000 cells (four clusters and the top) and 30 SRAM macros.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The cluster outline follows from the synthesized cell area after the scan swap (3,391 um2) and the seven SRAM outlines (4,916 um2) at 54% utilization, in the plan's 128:113 shape: a core of 132.19 x 116.64 um inside a die of 133.06 x 117.72 um. The margin of one site and one row keeps the outer rails inside the die, where they can take vias. The figures are drawn for the north-west copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - content
+   * - west edge
+     - microcode SRAM (16.72 x 84 um), mirrored so that its pins face east into the core
+   * - north edge
+     - the four 256x64 SRAMs in two back-to-back pairs whose pin edges share a 10 um channel
+   * - south-east corner
+     - the two result SRAMs back to back, near the spine side
+   * - centre
+     - register file, operand selects, ALUs and logic unit; FMAs and load/store ports toward the parameter SRAMs
+   * - east edge
+     - host interface, boundary registers and the pins, from 2 um above the south edge to mid-height
+
+Every SRAM pin edge faces at least 5 um of open core for hold buffers, and the floorplan script checks it. The partition routes signals on M1 to M6 and exposes VDD and VSS as M6 straps.
+
+Top
+~~~
+
+Across the die: a 5 um west margin, the west pair of clusters, a 6 um gap, the 72 um spine, a 6 um gap and the east pair. Up the die: two clusters and the 12 um channel between them. With the cluster outline above the die is 356.40 x 248.94 um (1.43:1). The north-west copy is placed as drawn (R0), the north-east mirrored about the vertical axis (MY), the south-west about the horizontal axis (MX) and the south-east turned (R180), so that every copy's pins face the spine near the die's horizontal centre line.
+
+The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins lie on the west edge within 30 um of the west channel, which a soft placement blockage keeps free for their wires. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard: 35 bumps with 156 M9 source points over their pads.
+
+Budgets
+-------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - outside the block
+     - reason
+   * - ``s_axi_*``, ``irq``, ``rst_n``
+     - 560 ps each side
+     - the requirements' AXI budget; ``irq`` and the reset follow the AXI interface
+   * - ``cam_*``
+     - 650 ps
+     - the requirements' through-bus budget
+   * - ``apb_*``, ``presetn``
+     - 4.5 ns on ``pclk``
+     - the requirements' APB budget
+   * - cluster ``host_*``, ``ctl_*``, ``rst_n``
+     - 750 ps each side
+     - 60% of the period belongs to the top, which drives and samples every cluster port from a flop
+   * - ``scan_*``
+     - 60% of the period
+     - the tester's own timing, in both modes
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints, the strength of the repair buffers and registers that drive a partition or fabric port, well inside the limit of drive 8. Every output carries 4 fF, about one buffer input and 15 to 20 um of wire. The crossings between ``clk`` and ``pclk`` are bounded at 1.25 ns with the clock latencies ignored and have no hold check, because each one ends in a two-flop synchronizer or is qualified by one.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static drop adds across the levels, so the 3% limit at 1.25 times the workload power is shared: 2.0% for the top and 0.4% for the cluster at the workload power, which sum to 3.0% at 1.25 times that power because static drop is linear in current. The sign-off command adds the SRAM access power of the requirements (1.5, 2.0, 3.0 and 4.0 mW for 256x32, 256x64, 256x128 and 2048x39) to each macro's own Liberty power. At the top each cluster instance draws the power of the cluster's own full-load run, so the top's check carries the current of all four clusters from the bumps to their M6 pins; the total current in the top's report must equal the sum for the whole chip.
+
+Test
+----
+
+Full scan uses the mux-D flop ``SDFHx1`` family, swapped in for ``DFFHQNx1`` after synthesis. Each cluster has eight chains of at most 320 flops, stitched by location. The top has eight ``clk`` chains, each through one chain of every cluster (in the order ``u_cluster0`` to ``u_cluster3``) and a top segment of about 320 flops, 1,591 flops in all, and one ``pclk`` chain of 68 flops. No chain ends on a synchronizer's first stage. The three asynchronous reset-synchronizer flops have no scan twin and stay off the chains.
 
 Design review
 -------------

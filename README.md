@@ -1,0 +1,56 @@
+# Flageolet-PCC
+
+Flageolet-PCC is the perception coprocessor of a mobile application processor, built in ASAP7 for 800 MHz at the slow corner. Four identical VLIW clusters, one hard partition (`pcc_cluster`) placed four times, score Gaussian mixtures and run small neural layers around a shared top (`pcc_top`) that holds a 128-bit AXI4 slave, APB control registers, a 16 KB SEC-DED parameter store with a fan-out engine, and the two pipeline stages of a 264-bit camera-to-display through bus.
+
+![pcc_top after placement](doc/images/pcc_top_place.png)
+
+**Status: not signed off.** The RTL, bench, model, constraints and the flow through placement are complete at full size. Clock trees, routing, GDS and the full sign-off run are the open work. The figures below come from commit FIGURE_COMMIT unless a row says otherwise.
+
+## Targets and results
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 800 MHz at SS 0.63 V 100 C | placement WNS CLUSTER_WNS ps (cluster), TOP_WNS ps (top), slow corner, 5% OCV, 35 ps uncertainty, ideal clocks | runs/ placement records |
+| throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
+| parameter reload | reported | 671 cycles for a 512-word fan-out | bench run `test=flags` |
+| cells per cluster | 24,000 planned, at most 48,000 | CLUSTER_CELLS (buffers and ties aside) | synthesis |
+| top's own cells | 14,000 planned, at most 28,000 | TOP_CELLS | synthesis |
+| flops behind clock gates | at least 90% | GATING_PCT | `make check-gating` on the placed netlists |
+| SLVT share | at most 28% | 0% | `make check-gating` |
+| idle and one-cluster power | at most 15% and 38% of full load | not measured on a final netlist | open |
+| static IR drop | 2.0% top, 0.4% cluster | not run (no routed grid) | open |
+| setup and hold, every mode and corner | no negative slack | not run (no routed database) | open |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `pcc_pkg.sv` holds `FMA_UNITS` and the microcode field positions |
+| `tb/` | the top-level self-checking bench (`pcc_tb`), eleven runs |
+| `model/` | the reference model (cycle-level cluster, FMA, SEC-DED), the microcode programs and the case generator |
+| `tests/cases/` | generated programs, data and expected results (`python3 model/gen_cases.py`) |
+| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `flow/` | the Tcl flow: synthesis, floorplan, power grid, scan, placement, clock tree, routing, abstracts |
+| `signoff/` | sign-off configurations, the specification's locked limits, pending items |
+| `scripts/` | the project's own checks that the sign-off command does not make |
+| `doc/` | specification, interface, design review record |
+| `runs/` | the run table and the records of runs that decided something |
+
+## Building and checking
+
+The project needs the installed tools `signoff` (the project's sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`, `klayout` and Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is never committed.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the CI test: model self-check, generated cases current, sign-off of sources, bench and mutants at both levels, the cluster through global placement, early constraint checks, floorplan and scan targets |
+| `make cases` | regenerate `tests/cases` from the model |
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of each level |
+| `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, power ratios, scan flush, flat timing) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the own checks |
+
+## Closed and open
+
+Closed: the specification and interface, the review record, the reference model, the full RTL at both levels, the bench (all eleven runs pass on RTL), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement of both levels.
+
+Open items are listed in `signoff/pending` with their figures. The main ones: clock trees, routing, GDS, abstracts from the routed cluster, the full sign-off run at both levels, the scan flush through stitched chains, flat timing across the hierarchy, and the power and IR figures.
