@@ -263,7 +263,7 @@ After a core reset the core side takes a new request only once it has seen the r
 Cluster ports
 -------------
 
-Every input is registered at the cluster boundary and every output leaves from a register, so a change at an input takes effect one cycle later than at an internal register.
+Every input except ``rst_n`` is registered at the cluster boundary and every output leaves from a register, so a change at an input takes effect one cycle later than at an internal register. ``rst_n`` comes from a register at the top and goes straight to the cluster's synchronous reset logic.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run that reached a stage. Slack is at the slow corner (SS) with 5% OCV and 35 ps setup uncertainty; placement figures use ideal clocks. Hold is at the fast corner. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 10 10 10 8 10 12
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - utilization
+     - record
+   * - cluster, first RTL
+     - placement
+     - -137.5
+     - -1,895.8
+     - -
+     - -
+     - -
+     - 54.9%
+     - ``place_cluster.rst``
+   * - cluster, full RTL
+     - placement
+     - +6.6
+     - 0
+     - -7.7 (ideal clocks)
+     - -
+     - -
+     - 55.2%
+     - ``place_cluster.rst``
+   * - top, scan enable tree left unrepaired
+     - placement
+     - -3,985.1
+     - -13,629.8
+     - -
+     - -
+     - -
+     - 81.0%
+     - ``place_top.rst``
+   * - top, one repair before legalization
+     - placement
+     - -44.9
+     - -68.7
+     - -
+     - -
+     - -
+     - 81.1%
+     - ``place_top.rst``
+   * - top, second repair on the legal placement
+     - placement
+     - +6.9
+     - 0
+     - -
+     - -
+     - -
+     - 81.1%
+     - ``place_top.rst``
+   * - bench on RTL, first full set
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_first.rst``
+   * - mutants, first draw
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants_first.rst``
+
+The top's utilization counts the four partitions and the two store SRAMs; its standard cells fill 10.8% of the core that those leave free.

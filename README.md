@@ -4,18 +4,18 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after placement](doc/images/pcc_top_place.png)
 
-**Status: not signed off.** The RTL, bench, model, constraints and the flow through placement are complete at full size. Clock trees, routing, GDS and the full sign-off run are the open work. The figures below come from commit FIGURE_COMMIT unless a row says otherwise.
+**Status: not signed off.** The RTL, bench, model, constraints and the flow through placement are complete at full size. Clock trees, routing, GDS and the full sign-off run are the open work. The figures below come from commit 880721f (the RTL and bench of that commit, the placement built from it).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS 0.63 V 100 C | placement WNS CLUSTER_WNS ps (cluster), TOP_WNS ps (top), slow corner, 5% OCV, 35 ps uncertainty, ideal clocks | runs/ placement records |
+| core clock | 800 MHz at SS 0.63 V 100 C | placement WNS +6.6 ps (cluster) and +6.9 ps (top), TNS 0, slow corner, 5% OCV, 35 ps uncertainty, ideal clocks | runs/ placement records |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
 | parameter reload | reported | 671 cycles for a 512-word fan-out | bench run `test=flags` |
-| cells per cluster | 24,000 planned, at most 48,000 | CLUSTER_CELLS (buffers and ties aside) | synthesis |
-| top's own cells | 14,000 planned, at most 28,000 | TOP_CELLS | synthesis |
-| flops behind clock gates | at least 90% | GATING_PCT | `make check-gating` on the placed netlists |
+| cells per cluster | 24,000 planned, at most 48,000 | 24,497 (buffers and ties aside), FMA_UNITS = 2 | synthesis |
+| top's own cells | 14,000 planned, at most 28,000 | 9,142 | synthesis |
+| flops behind clock gates | at least 90% | 96.8% of 12,780 flops in the chip | `make check-gating` on the placed netlists |
 | SLVT share | at most 28% | 0% | `make check-gating` |
 | idle and one-cluster power | at most 15% and 38% of full load | not measured on a final netlist | open |
 | static IR drop | 2.0% top, 0.4% cluster | not run (no routed grid) | open |
