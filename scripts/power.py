@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: power.py [--stage final|place|synth|latest] [--selftest-bad]
+# usage: power.py [--stage final|place|synth|latest] [--reuse] [--selftest-bad]
 import argparse
 import os
 import re
@@ -55,9 +55,12 @@ def netlist(level, stage):
     raise CheckError(f"no {stage} netlist of {level} under {BUILD}/{level}")
 
 
-def build_simulation(stage, sources):
+def build_simulation(stage, sources, reuse=False):
     directory = os.path.abspath(f"{WORK}/{stage}")
     os.makedirs(directory, exist_ok=True)
+    binary = f"{directory}/obj/power_sim"
+    if reuse and os.path.exists(binary):
+        return binary
     joined = []
     for level, path in sources.items():
         output = f"{directory}/{level}.v"
@@ -70,7 +73,6 @@ def build_simulation(stage, sources):
     root = os.getcwd()
     files = [f"{root}/tb/pcc_tb_pkg.sv", f"{root}/tb/pcc_tb.sv", f"{root}/scripts/power_harness.sv", *joined,
              f"{root}/build/checks/cells/asap7_cells.v", f"{root}/build/checks/cells/fakeram.v"]
-    binary = f"{directory}/obj/power_sim"
     if newer(binary, files):
         return binary
     # A flat netlist gives one huge evaluation function, which the C++
@@ -341,6 +343,8 @@ def main():
     parser.add_argument("--stage", default="latest", choices=["final", "place", "synth", "latest"])
     parser.add_argument("--selftest-bad", action="store_true",
                         help="judge the workload's activity as the idle run; the idle ratio must fail")
+    parser.add_argument("--reuse", action="store_true",
+                        help="keep an existing simulation and its activity although its sources changed")
     options = parser.parse_args()
     os.makedirs(WORK, exist_ok=True)
 
@@ -354,14 +358,15 @@ def main():
         if len(stages) != 1:
             raise CheckError(f"levels come from different stages ({', '.join(sorted(stages))})")
         stage = stages.pop()
-        binary = build_simulation(stage, sources)
+        binary = build_simulation(stage, sources, options.reuse)
         joined = {level: f"{WORK}/{stage}/{level}.v" for level in sources}
         results = simulate(binary, stage, RUNS)
         if options.selftest_bad:
             results["idle"] = dict(results["workload"])
         kinds = macro_kinds(joined.values())
         for test in RUNS:
-            groups, annotated, counts = sta_power(stage, joined, results[test]["saif"], test)
+            label = f"{test}_selftest" if options.selftest_bad else test
+            groups, annotated, counts = sta_power(stage, joined, results[test]["saif"], label)
             rates = saif_access_rates(results[test]["saif"])
             expected = 4 * 7 + 2
             if len(rates) != expected or sum(counts.values()) != expected:

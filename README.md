@@ -17,7 +17,9 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | top's own cells | 14,000 planned, at most 28,000 | 9,142 | synthesis |
 | flops behind clock gates | at least 90% | 96.8% of 12,780 flops in the chip | `make check-gating` on the placed netlists |
 | SLVT share | at most 28% | 0% | `make check-gating` |
-| idle and one-cluster power | at most 15% and 38% of full load | not measured on a final netlist | open |
+| idle and one-cluster power | at most 15% and 38% of full load | 9.8% and 26.3% (estimate: synthesized netlists, TT, typical-only SRAM model; final netlists not yet) | `make check-power`, bench runs idle, one_cluster, workload |
+| control outputs known after reset | no X | 13 of 13 known over 300 cycles on RTL, synthesized and placed netlists | `make check-xprop` |
+| scan chains | 8 per cluster, 9 at the top | 9 top chains (longest 1,591 flops, pclk chain 68) flushed, no SRAM enabled or changed, on the placed netlists | `make check-scan` |
 | static IR drop | 2.0% top, 0.4% cluster | not run (no routed grid) | open |
 | setup and hold, every mode and corner | no negative slack | not run (no routed database) | open |
 
