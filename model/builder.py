@@ -5,7 +5,9 @@ class Slot:
     """Operations of one microcode word before ports are allocated.
 
     Operands are unit names ('alu0', 'logic', 'zero', ...) or ('r', n) for
-    register n, which is given a register-file read port.
+    register n, which is given a register-file read port. Registers listed in
+    `reads` take the first ports in that order, so that an operand can name a
+    port directly ('rf0' to 'rf3').
     """
 
     def __init__(self):
@@ -15,6 +17,7 @@ class Slot:
         self.imm = None
         self.seq = "next"
         self.notes = []
+        self.reads = []
 
     def unit(self, name, *fields):
         assert name not in self.units, "%s used twice (%s)" % (name, self.notes)
@@ -47,7 +50,7 @@ class Slot:
         self.notes += other.notes
 
     def assemble(self):
-        reads = []
+        reads = list(self.reads)
 
         def operand(value):
             if isinstance(value, tuple):

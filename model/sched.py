@@ -127,6 +127,17 @@ def delay_slot():
                 description="halt, wait and branch in delay slots act as no-ops")
 
 
+def clrf_param():
+    program = immediates([(1, 0x401), (2, 0x800)])
+    program.append(word(lambda s: s.unit("ls0", r(1), None, "ld")))
+    program += [asm.IDLE_WORD] * 2
+    program.append(word(lambda s: s.unit("ls0", r(2), "ls0", "st")))
+    program += finish([4, 2])
+    param = [0x600DF00D_5EED1234] + [0] * 511
+    return Case("sched/clrf_param", program, param=param, flags_start=0x14,
+                description="a load from the parameter space, then the space is given back with CLRF 4")
+
+
 def all_cases():
     return [wait_fma_set(), wait_fma_clear(), clrf_load(), setf_owner(), port_conflict(),
-            not_owned(), delay_slot()]
+            not_owned(), delay_slot(), clrf_param()]

@@ -161,15 +161,32 @@ def fma_body():
     return body
 
 
-def fma_case(seed):
-    vectors = fma_vectors(seed)
+def cancel_vectors(seed):
+    """Products of two 13-bit significands less c, the product cut to 24 - k bits."""
+    rng = random.Random(seed)
+    vectors = []
+    for k in range(32):
+        a = (4096 + rng.getrandbits(12)) / 4096.0
+        b = (4096 + rng.getrandbits(12)) / 4096.0
+        product = a * b
+        scale = 2.0 ** ((product >= 2.0) - 23 + (k % 12))
+        c = int(product / scale) * scale
+        if k >= 24:
+            c += scale
+        exponent = 2.0 ** rng.randrange(-4, 5)
+        vectors.append((f32(a * exponent), f32(b * rng.choice((-1, 1))), f32(c * exponent * rng.choice((-1, 1)))))
+    return vectors
+
+
+def fma_case(seed, name="sweep/fma", vectors=None, description=None):
+    vectors = vectors or fma_vectors(seed)
     words = []
     for a, b, c in vectors:
         words += [a, b, c, 0]
     setup = immediates([(0, 0), (1, 0x800), (2, 0x900), (3, 2), (4, 4), (6, 1)])
     program = loop_program(setup, fma_body(), len(vectors)) + finish([0, 2, 3])
-    return Case("sweep/fma", program, in0=pack_rows(words), flags_start=0x0D,
-                description="four FMA operations on both units; result buffer b holds FMA b, row 4v+op")
+    return Case(name, program, in0=pack_rows(words), flags_start=0x0D,
+                description=description or "four FMA operations on both units; result buffer b holds FMA b, row 4v+op")
 
 
 # loads and stores
@@ -357,5 +374,127 @@ def wrap_case():
                 description="program counter wraps from 255 to 0; needs the predicates at 0")
 
 
+# register-file read ports and write sources on every operand
+
+SELECT_ONE = 15
+SELECT_POINTER = 14
+SELECT_ADDRESS = 12
+SELECT_TARGET = 13
+SELECT_FMA_B = 10
+SELECT_FMA_C = 11
+
+
+def select_tests():
+    """(unit, operand, latency) for every operand that can read a register."""
+    tests = []
+    for unit in ("alu0", "alu1", "logic"):
+        tests += [(unit, 0, 1), (unit, 1, 1)]
+    tests += [("mul", 0, 3), ("mul", 1, 3)]
+    for unit in ("fma0", "fma1"):
+        tests += [(unit, 0, 5), (unit, 1, 5), (unit, 2, 5)]
+    for unit in ("ls0", "ls1"):
+        tests += [(unit, "addr", 3), (unit, "data", 0)]
+    tests += [("write", 0, 2), ("write", 1, 2)]
+    return tests
+
+
+def select_case(seed):
+    rng = random.Random(seed)
+    integers = [rng.getrandbits(32) | 0x00010001 for _ in range(6)]
+    floats = [f32(rng.choice((-1, 1)) * rng.uniform(0.5, 8.0)) for _ in range(4)]
+    words = integers + floats + [f32(1.5), f32(0.375)]
+    words += [rng.getrandbits(32) for _ in range(0x20 - len(words))]
+    line = Timeline()
+
+    # r0 to r11 from input buffer 0, then the constants
+    setup = immediates([(SELECT_ONE, 1), (SELECT_POINTER, 0x800), (SELECT_ADDRESS, 0x013)])
+    t = 0
+    line.at(t).unit("alu0", "zero", "zero", "add")
+    for k in range(12):
+        line.at(t + 1 + k).unit("ls0", "alu0", None, "ldr")
+        line.at(t + 1 + k).unit("alu0", "alu0", r(SELECT_ONE), "add")
+        line.at(t + 3 + k).write(k, "ldr0")
+    t += 16
+    line.at(t).unit("alu1", r(SELECT_POINTER), "zero", "mov")
+    t += 2
+
+    pointer = "alu1"
+    for unit, operand, latency in select_tests():
+        if unit == "alu1" and pointer == "alu1":
+            line.at(t).unit("alu0", "alu1", "zero", "mov")
+            pointer = "alu0"
+            t += 1
+        elif unit != "alu1" and pointer == "alu0":
+            line.at(t).unit("alu1", "alu0", "zero", "mov")
+            pointer = "alu1"
+            t += 1
+        store_port = "ls0" if unit == "ls1" else "ls1"
+        for port in range(4):
+            test = line.at(t)
+            value = rng.randrange(6)
+            if unit in ("fma0", "fma1"):
+                value = 6 + rng.randrange(4)
+            elif unit in ("ls0", "ls1") and operand == "addr":
+                value = SELECT_ADDRESS
+            needed = {"mul": [SELECT_ADDRESS], "fma0": [SELECT_FMA_B, SELECT_FMA_C],
+                      "fma1": [SELECT_FMA_B, SELECT_FMA_C], "write": [SELECT_TARGET]}.get(unit, [])
+            reads = [None] * 4
+            reads[port] = value
+            for register in [SELECT_ONE] + needed + [SELECT_TARGET, 6, 7, 8]:
+                if register not in reads and None in reads:
+                    reads[reads.index(None)] = register
+            test.reads = reads
+            own = "rf%d" % port
+            fma_b = "rf%d" % reads.index(SELECT_FMA_B) if SELECT_FMA_B in reads else None
+            fma_c = "rf%d" % reads.index(SELECT_FMA_C) if SELECT_FMA_C in reads else None
+            partner = "rf%d" % reads.index(SELECT_ADDRESS) if SELECT_ADDRESS in reads else None
+            if unit in ("alu0", "alu1"):
+                test.unit(unit, *((own, "zero") if operand == 0 else ("zero", own)), "add")
+            elif unit == "logic":
+                test.unit(unit, *((own, "zero") if operand == 0 else ("zero", own)), "or")
+            elif unit == "mul":
+                test.unit(unit, *((own, partner) if operand == 0 else (partner, own)), "mulu")
+            elif unit in ("fma0", "fma1"):
+                fields = [fma_b, fma_c]
+                fields.insert(operand, own)
+                test.unit(unit, *fields, "madd")
+            elif unit == "write":
+                if operand == 1:
+                    test.write(9, own)
+                test.write(SELECT_TARGET, own)
+            elif operand == "addr":
+                test.unit(unit, own, None, "ld")
+            else:
+                test.unit(unit, pointer, own, "st")
+                test.unit(pointer, pointer, r(SELECT_ONE), "add")
+            if latency:
+                store = line.at(t + latency)
+                data = r(SELECT_TARGET) if unit == "write" else unit
+                store.unit(store_port, pointer, data, "st")
+                store.unit(pointer, pointer, r(SELECT_ONE), "add")
+            t += 1
+        t += 5
+
+    # both write ports on every register in turn, port 1 winning
+    first = t
+    for k in range(16):
+        store = line.at(first + k + 2)
+        store.unit("ls1", pointer, r(k), "st")
+        store.unit(pointer, pointer, r(SELECT_ONE), "add")
+    program = setup + line.words(0, None)
+    for k in range(16):
+        index = len(setup) + first + k
+        program[index] = asm.put(program[index], "raddr2", (k + 1) % 16)
+        program[index] = asm.put(program[index], "raddr3", (k + 2) % 16)
+        program[index] = asm.put(program[index], "waddr1", k)
+        program[index] = asm.put(program[index], "wsrc1", asm.SOURCES["rf2"])
+        program[index] = asm.put(program[index], "waddr0", k)
+        program[index] = asm.put(program[index], "wsrc0", asm.SOURCES["rf3"])
+    program += finish([0, 2])
+    return Case("sweep/select", program, in0=pack_rows(words), flags_start=0x05,
+                description="every operand and write source from each register-file read port")
+
+
 def all_cases():
-    return [alu_case(1), logic_mul_case(2), fma_case(3), ldst_case(4), seq_case(), wrap_case()]
+    return [alu_case(1), logic_mul_case(2), fma_case(3), ldst_case(4), seq_case(), wrap_case(), select_case(5),
+            fma_case(6, "sweep/fma_cancel", cancel_vectors(6), "FMA sums that cancel to a few low product bits")]

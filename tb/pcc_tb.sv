@@ -1245,7 +1245,10 @@ module pcc_tb;
         ok = 1'b1;
         break;
       end
-      check(!completed || rd_beat[0] == '0, "refused microcode read returns nonzero data");
+      // quiet can rise between the two halves, so a refused beat may carry the
+      // high half; the low half, sent first, is the refused one and reads zero
+      check(!completed || rd_beat[0][63:0] == '0,
+            $sformatf("refused microcode read returns nonzero data %032h", rd_beat[0]));
       last_busy = last_ar_cycle;
     end
     check(ok, $sformatf("cluster %0d never became quiet", c));
@@ -2080,6 +2083,23 @@ module pcc_tb;
     apb_expect(R_ECC_COUNT, 32'hFFFF_FFFF, 32'h0, "ECC_COUNT cleared by a write");
     apb_write(R_IRQ_STATUS, 32'h7);
 
+    // single data-bit errors at every position in both banks; c[6] joins the
+    // inverted check bits when needed, so the overall parity names one error
+    for (int j = 0; j < 32; j++)
+      for (int bank = 0; bank < 2; bank++) begin
+        logic [6:0] flips;
+        w = 512 + 2 * j + bank;
+        flips = 7'(ecc_position(j));
+        if (!(^flips[5:0]))
+          flips[6] = 1'b1;
+        inject(flips);
+        store_word_write(w, $urandom, 4'hF, $sformatf("word with a single error at data bit %0d", j));
+        store_check_flip[w] = flips;
+      end
+    region_readback(A_STORE + 20'(4 * 512), 256, "single data-bit errors corrected in both banks");
+    apb_expect(R_ECC_COUNT, 32'hFFFF_FFFF, 32'd64, "every corrected data bit counted");
+    apb_write(R_ECC_COUNT, 32'h0);
+
     // fan-out stopped by a double error
     region_fill_random(A_STORE + 20'h1000, 'h200);
     region_fill_random(cl_base(0) + A_PAR, 'h200);
@@ -2471,12 +2491,17 @@ module pcc_tb;
     watchdog_ns = 1.0e6;
     cam_mode = CAM_QUIET;
     check_reset_values();
-    run_case("tests/cases/sweep/alu", 0);
-    run_case("tests/cases/sweep/logic_mul", 1);
-    run_case("tests/cases/sweep/fma", 2);
-    run_case("tests/cases/sweep/ldst", 3);
-    run_case("tests/cases/sweep/wrap", 0);
-    run_case("tests/cases/dense", 1);
+    for (int c = 0; c < 4; c++)
+      run_case("tests/cases/sweep/wrap", c);
+    for (int c = 0; c < 4; c++) begin
+      run_case("tests/cases/sweep/alu", c);
+      run_case("tests/cases/sweep/logic_mul", (c + 1) % 4);
+      run_case("tests/cases/sweep/fma", (c + 2) % 4);
+      run_case("tests/cases/sweep/ldst", (c + 3) % 4);
+      run_case("tests/cases/sweep/select", c);
+      run_case("tests/cases/sweep/fma_cancel", (c + 2) % 4);
+      run_case("tests/cases/dense", (c + 1) % 4);
+    end
   endtask
 
   task automatic test_sched();
@@ -2486,14 +2511,123 @@ module pcc_tb;
     watchdog_ns = 1.0e6;
     cam_mode = CAM_QUIET;
     check_reset_values();
-    run_case("tests/cases/sweep/seq", 0);
-    run_case("tests/cases/sched/wait_fma_set", 1);
-    run_case("tests/cases/sched/wait_fma_clear", 2);
-    run_case("tests/cases/sched/clrf_load", 3);
-    run_case("tests/cases/sched/setf_owner", 0);
-    run_case("tests/cases/sched/port_conflict", 1);
-    run_case("tests/cases/sched/not_owned", 2);
-    run_case("tests/cases/sched/delay_slot", 3);
+    for (int c = 0; c < 4; c++) begin
+      run_case("tests/cases/sweep/seq", c);
+      run_case("tests/cases/sched/wait_fma_set", (c + 1) % 4);
+      run_case("tests/cases/sched/wait_fma_clear", (c + 2) % 4);
+      run_case("tests/cases/sched/clrf_load", (c + 3) % 4);
+      run_case("tests/cases/sched/setf_owner", c);
+      run_case("tests/cases/sched/port_conflict", (c + 1) % 4);
+      run_case("tests/cases/sched/not_owned", (c + 2) % 4);
+      run_case("tests/cases/sched/delay_slot", (c + 3) % 4);
+      run_case("tests/cases/sched/clrf_param", c);
+      random_burst_in(cl_base(c) + A_PAR, 'h1000, 1'b0, "parameter space given back by CLRF 4");
+    end
+    for (int c = 0; c < 4; c++)
+      loop_end_after_reset(c);
+    for (int c = 0; c < 4; c++)
+      done_with_quiet(c);
+  endtask
+
+  // A halt inside loop A leaves its count high. After a core reset the count
+  // is 0, so a loop end before any LOOPA falls through.
+  task automatic loop_end_after_reset(input int c);
+    logic [7:0] status;
+    longint unsigned last_busy;
+    longint unsigned first_quiet;
+    bit ok;
+    int refused;
+    prog_begin();
+    emit(u_ctrl(C_LOOPA, 40));
+    emit(u_ctrl(C_HALT, 0));
+    emit(u_idle() | (uword_t'(1) << 126));
+    emit_idle(2);
+    load_prog(c);
+    start_clusters(4'(1 << c));
+    wait_status(c, 8'h0C, 8'h0C, 400, status);
+    reset_core_and_wait(4);
+    prog_begin();
+    emit(u_alu(u_idle(), 0, ALU_ADD, SEL_ZERO, SEL_ZERO));
+    emit(u_imm(2, 1));
+    emit(u_imm(1, 'h800));
+    emit_idle(1);
+    emit(u_rd(u_alu(u_idle(), 0, ALU_ADD, SEL_ALU0, SEL_RD0), 0, 2) | (uword_t'(1) << 126));
+    emit_idle(1);
+    emit(u_ls(u_rd(u_idle(), 0, 1), 0, LS_ST, SEL_RD0, SEL_ALU0));
+    emit_idle(3);
+    emit(u_ctrl(C_CLRF, 2));
+    emit(u_ctrl(C_HALT, 0));
+    load_prog(c);
+    for (int i = 0; i < 2; i++)
+      stage32[i] = 32'hFFFF_FFFF;
+    put_results(cl_base(c) + A_RES0, 2, refused);
+    check(refused == 0, $sformatf("result buffer 0 of cluster %0d preset", c));
+    set_flags(c, 8'h04);
+    start_clusters(4'(1 << c));
+    wait_quiet_by_probe(c, 2000, last_busy, first_quiet, ok);
+    get_status(c, status);
+    check(status[5:0] == 6'h0C, $sformatf("loop end after reset on cluster %0d: status %02h, expected done", c, status));
+    host_owned_by_cluster[c][2] = 1'b0;
+    get_results(cl_base(c) + A_RES0, 2, refused);
+    check(refused == 0 && stage32[0] == 32'h1,
+          $sformatf("loop end after reset on cluster %0d: the loop end word ran %0d times, expected once", c,
+                    stage32[0]));
+  endtask
+
+  // ctl_done rises with ctl_quiet, so CLUSTER_STATUS never shows done without
+  // quiet. The halt word issues an FMA operation, and loop A moves the halt
+  // across the cycle in which the status read is sampled.
+  task automatic done_with_quiet(input int c);
+    logic [7:0] status;
+    int seen_running;
+    int seen_done;
+    int bad;
+    longint unsigned last_busy;
+    longint unsigned first_quiet;
+    bit ok;
+    seen_running = 0;
+    seen_done = 0;
+    bad = 0;
+    for (int extra = 0; extra < 2; extra++) begin
+      int step;
+      int count;
+      int done_here;
+      step = 8;
+      count = 80;
+      done_here = 0;
+      while (count > 0 && done_here < 3) begin
+        prog_begin();
+        emit(u_ctrl(C_LOOPA, count));
+        emit_idle(1);
+        emit(u_idle() | (uword_t'(1) << 126));
+        emit_idle(extra);
+        emit(u_fma(u_ctrl(C_HALT, 0), 0, 0, SEL_ZERO, SEL_ZERO, SEL_ZERO));
+        load_prog(c);
+        start_clusters(4'(1 << c));
+        get_status(c, status);
+        if (status[3] && !status[2])
+          bad++;
+        if (status[0])
+          seen_running++;
+        if (status[3])
+          seen_done++;
+        wait_quiet_by_probe(c, 2000, last_busy, first_quiet, ok);
+
+        // coarse steps down to the first done, then one count at a time
+        if (status[3] && step > 1) begin
+          count += step;
+          step = 1;
+        end else if (status[3]) begin
+          done_here++;
+        end
+        count -= step;
+      end
+    end
+    check(bad == 0, $sformatf("cluster %0d showed done without quiet in %0d status reads", c, bad));
+    check(seen_running > 0 && seen_done > 0,
+          $sformatf("cluster %0d status reads saw %0d running and %0d done", c, seen_running, seen_done));
+    note($sformatf("done and quiet on cluster %0d: %0d reads while running, %0d after the halt", c, seen_running,
+                   seen_done));
   endtask
 
   logic [31:0] store_image [0:4095];

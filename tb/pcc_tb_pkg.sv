@@ -22,6 +22,7 @@ package pcc_tb_pkg;
   localparam int C_WAIT  = 1;
   localparam int C_SETF  = 2;
   localparam int C_CLRF  = 3;
+  localparam int C_LOOPA = 4;
   localparam int C_BR    = 6;
   localparam int C_HALT  = 9;
 
@@ -201,6 +202,20 @@ package pcc_tb_pkg;
   // immediate into a register
   function automatic uword_t u_imm(int register, int value);
     return u_wr(u_ctrl(C_NOP, value), 0, register, SRC_IMM);
+  endfunction
+
+  // codeword position of a data bit
+  function automatic int ecc_position(int bit_index);
+    int position;
+    position = 3;
+    for (int j = 0; j <= bit_index; j++) begin
+      while ((position & (position - 1)) == 0)
+        position++;
+      if (j == bit_index)
+        return position;
+      position++;
+    end
+    return -1;
   endfunction
 
   // data bit at a codeword position
