@@ -203,7 +203,7 @@ A core reset alone empties the clusters, the AXI slave, the store's pipeline and
 Sizes
 -----
 
-At the first synthesis with ``FMA_UNITS`` = 2 the cluster holds 24,497 cells with buffers and ties aside (25,921 in all, 2,541 flops, 62 clock gates, 7 SRAMs), and the top's own logic 9,142 cells (2,616 flops, 68 clock gates, 2 SRAMs). One FMA unit is about 3,300 cells and its three operand selects about 1,500, so ``FMA_UNITS`` = 1 would give about 19,700 cells per cluster. Two units come nearest the planned 24,000 and meet the throughput goal, so ``FMA_UNITS`` is 2. The top's own logic is 4,900 cells below the planned 14,000, because the plan's estimate included synchronizer and bus logic that came out smaller. The planned size of the top's own logic is therefore restated as about 9,200 cells; the locked limit of 28,000 still applies. The chip holds about 107,000 cells (four clusters and the top) and 30 SRAM macros.
+At the first synthesis with ``FMA_UNITS`` = 2 the cluster holds 24,497 cells with buffers and ties aside (25,921 in all, 2,541 flops, 62 clock gates, 7 SRAMs), and the top's own logic 9,142 cells (2,616 flops, 68 clock gates, 2 SRAMs). One FMA unit is about 3,300 cells and its three operand selects about 1,500, so ``FMA_UNITS`` = 1 would give about 19,700 cells per cluster. Two units come nearest the planned 24,000 and meet the throughput goal, so ``FMA_UNITS`` is 2. The top's own logic is 4,900 cells below the planned 14,000, because the first estimate allowed for synchronizer and bus logic that came out smaller. The planned size of the top's own logic is therefore restated as about 9,200 cells; the locked limit of 28,000 still applies. The chip holds about 107,000 cells (four clusters and the top) and 30 SRAM macros.
 
 Floorplan
 ---------
@@ -211,7 +211,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The cluster outline follows from the synthesized cell area after the scan swap (3,391 um2) and the seven SRAM outlines (4,916 um2) at 54% utilization, in the plan's 128:113 shape: a core of 132.19 x 116.64 um inside a die of 133.06 x 117.72 um. The margin of one site and one row keeps the outer rails inside the die, where they can take vias. The figures are drawn for the north-west copy.
+The cluster outline follows from the synthesized cell area after the scan swap (3,391 um2) and the seven SRAM outlines (4,916 um2) at 54% utilization, in the 128:113 shape of the first estimate: a core of 132.19 x 116.64 um inside a die of 133.06 x 117.72 um. The margin of one site and one row keeps the outer rails inside the die, where they can take vias. The figures are drawn for the north-west copy.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +254,13 @@ Ports
      - reason
    * - ``s_axi_*``, ``irq``, ``rst_n``
      - 560 ps each side
-     - the requirements' AXI budget; ``irq`` and the reset follow the AXI interface
+     - the specified AXI budget; ``irq`` and the reset follow the AXI interface
    * - ``cam_*``
      - 650 ps
-     - the requirements' through-bus budget
+     - the specified through-bus budget
    * - ``apb_*``, ``presetn``
      - 4.5 ns on ``pclk``
-     - the requirements' APB budget
+     - the specified APB budget
    * - cluster ``host_*``, ``ctl_*``, ``rst_n``
      - 750 ps each side
      - 60% of the period belongs to the top, which drives and samples every cluster port from a flop
@@ -273,7 +273,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints, the strengt
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Static drop adds across the levels, so the 3% limit at 1.25 times the workload power is shared: 2.0% for the top and 0.4% for the cluster at the workload power, which sum to 3.0% at 1.25 times that power because static drop is linear in current. The sign-off command adds the SRAM access power of the requirements (1.5, 2.0, 3.0 and 4.0 mW for 256x32, 256x64, 256x128 and 2048x39) to each macro's own Liberty power. At the top each cluster instance draws the power of the cluster's own full-load run, so the top's check carries the current of all four clusters from the bumps to their M6 pins; the total current in the top's report must equal the sum for the whole chip.
+Static drop adds across the levels, so the 3% limit at 1.25 times the workload power is shared: 2.0% for the top and 0.4% for the cluster at the workload power, which sum to 3.0% at 1.25 times that power because static drop is linear in current. The sign-off command adds the specified SRAM access power (1.5, 2.0, 3.0 and 4.0 mW for 256x32, 256x64, 256x128 and 2048x39) to each macro's own Liberty power. At the top each cluster instance draws the power of the cluster's own full-load run, so the top's check carries the current of all four clusters from the bumps to their M6 pins; the total current in the top's report must equal the sum for the whole chip.
 
 Test
 ----
@@ -283,4 +283,4 @@ Full scan uses the mux-D flop ``SDFHx1`` family, swapped in for ``DFFHQNx1`` aft
 Design review
 -------------
 
-The findings of the plan's review, and the cases found later, are kept in the design review record with the test or run that covers each.
+The findings of the design review are kept in the design review record with the test or run that covers each.

@@ -8,7 +8,7 @@ link_design $design
 # scan flops before sizing, since SDFH is a quarter larger than DFFHQN
 scan_swap scan_en
 
-# outline: cells and SRAMs at 54% of the core, in the 128:113 shape of the plan
+# outline: cells and SRAMs at 54% of the core, in the 128:113 shape of the first estimate
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
