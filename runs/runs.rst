@@ -80,4 +80,6 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - ``mutants_first.rst``
 
+The project's own checks and how each was seen to fail are in ``own_checks.rst``.
+
 The top's utilization counts the four partitions and the two store SRAMs; its standard cells fill 10.8% of the core that those leave free.
