@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after placement](doc/images/pcc_top_place.png)
 
-**Status: not signed off.** The RTL, bench, model, constraints and the flow through placement are complete at full size. Clock trees, routing, GDS and the full sign-off run are the open work. The figures below come from commit 880721f (the RTL and bench of that commit, the placement built from it).
+**Status: not signed off.** The RTL, bench, model, constraints and the flow through placement are complete at full size. Clock trees, routing, GDS and the full sign-off run are the open work. The RTL has not changed since commit 880721f, whose synthesis and placement give the implementation figures below; the bench figures and mutant scores come from commit 1b1e410, which only extends the bench and the model's cases.
 
 ## Targets and results
 
@@ -19,6 +19,8 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | SLVT share | at most 28% | 0% | `make check-gating` |
 | idle and one-cluster power | at most 15% and 38% of full load | 9.8% and 26.3% (estimate: synthesized netlists, TT, typical-only SRAM model; final netlists not yet) | `make check-power`, bench runs idle, one_cluster, workload |
 | control outputs known after reset | no X | 13 of 13 known over 300 cycles on RTL, synthesized and placed netlists | `make check-xprop` |
+| sign-off of sources and bench | PASS | lock, design, bench (11 runs, 19.2 s), coverage, and mutants (top 30 of 30 and 19 of 20 control; cluster 29 of 30 and 19 of 20 control) | `signoff run --only`, both levels |
+| constraints and taps | PASS | `signoff run --early` on the placed databases, both levels | `make early` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (longest 1,591 flops, pclk chain 68) flushed, no SRAM enabled or changed, on the placed netlists | `make check-scan` |
 | static IR drop | 2.0% top, 0.4% cluster | not run (no routed grid) | open |
 | setup and hold, every mode and corner | no negative slack | not run (no routed database) | open |
@@ -53,6 +55,12 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 
 ## Closed and open
 
-Closed: the specification and interface, the review record, the reference model, the full RTL at both levels, the bench (all eleven runs pass on RTL), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement of both levels.
+Closed: the specification, interface and review record; the reference model and its generated cases; the full RTL of both levels; the bench (all eleven runs pass on RTL, coverage and mutant bars met at both levels); constraints for both modes at both levels; synthesis, floorplan, power grid, scan insertion and stitching, and placement of both levels with positive slack at the slow corner; CI.
 
-Open items are listed in `signoff/pending` with their figures. The main ones: clock trees, routing, GDS, abstracts from the routed cluster, the full sign-off run at both levels, the scan flush through stitched chains, flat timing across the hierarchy, and the power and IR figures.
+Open, as listed in `signoff/pending` where they have a figure:
+
+- clock trees with hold repair, routing, GDS, and the cluster's abstract from its routed database;
+- the full `signoff run` at both levels and both modes (timing with parasitics at every corner, layout, DRC and LVS, power, IR, gate-level simulation, equivalence, crossings);
+- the own checks that need routed results: clock skew and insertion, flat timing across the hierarchy, and power on the final netlists;
+- ten slew violations at the top's placement, up to 44.6 ps over;
+- RTL freeze, which follows the first full pass.
