@@ -61,6 +61,33 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - 81.1%
      - ``place_top.rst``
+   * - cluster clock tree
+     - clock tree
+     - +10.5
+     - 0
+     - +6.6
+     - -
+     - -
+     - 56.4%
+     - ``backend_first.rst``
+   * - cluster routing
+     - detailed route, stopped after three passes
+     - +1.7 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 3,912
+     - 56%
+     - ``backend_first.rst``
+   * - top clock tree and routing
+     - global route, stopped
+     - -60.7 (clock tree)
+     - -547.3
+     - -27.2
+     - 19,929
+     - -
+     - 81.5%
+     - ``backend_first.rst``
    * - bench on RTL, first full set
      - bench
      - -

@@ -49,7 +49,7 @@ if {$overflow > 0 || $wns < -20 || $hold < -5} {
 
 # detailed route
 file delete $build/reports/route_drc.rpt
-detailed_route -droute_end_iter 64 -verbose 1 \
+detailed_route -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1 \
   -output_drc $build/reports/route_drc.rpt
 check_antennas -report_file $build/reports/route_antenna.rpt
 write_db $build/route.odb
