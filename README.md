@@ -23,7 +23,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | constraints and taps | PASS | `signoff run --early` on the placed databases, both levels | `make early` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (longest 1,591 flops, pclk chain 68) flushed, no SRAM enabled or changed, on the placed netlists | `make check-scan` |
 | static IR drop | 2.0% top, 0.4% cluster | not run (no routed grid) | open |
-| setup and hold, every mode and corner | no negative slack | not run (no routed database) | open |
+| setup and hold, every mode and corner | no negative slack | not run (no routed database); cluster after the clock tree: WNS +10.5 ps, hold +6.6 ps | open |
 
 ## Layout of the repository
 
@@ -59,7 +59,8 @@ Closed: the specification, interface and review record; the reference model and 
 
 Open, as listed in `signoff/pending` where they have a figure:
 
-- clock trees with hold repair, routing, GDS, and the cluster's abstract from its routed database;
+- routing: the cluster's clock tree and global route meet timing (WNS +10.5 ps and +1.7 ps, hold +6.6 ps and +10.0 ps, no overflow), but its detailed routing did not converge (3,912 violations after three passes) where the logic is packed densest; the top's tree misses by 60.7 ps and its global route overflows over the west clusters, where the AXI and APB pin window is wider than the channel (`runs/backend_first.rst`);
+- GDS and the cluster's abstract from its routed database;
 - the full `signoff run` at both levels and both modes (timing with parasitics at every corner, layout, DRC and LVS, power, IR, gate-level simulation, equivalence, crossings);
 - the own checks that need routed results: clock skew and insertion, flat timing across the hierarchy, and power on the final netlists;
 - ten slew violations at the top's placement, up to 44.6 ps over;
