@@ -235,9 +235,9 @@ Every SRAM pin edge faces at least 5 um of open core for hold buffers, and the f
 Top
 ~~~
 
-Across the die: a 5 um west margin, the west pair of clusters, a 6 um gap, the 72 um spine, a 6 um gap and the east pair. Up the die: two clusters and the 12 um channel between them. With the cluster outline above the die is 356.40 x 248.94 um (1.43:1). The north-west copy is placed as drawn (R0), the north-east mirrored about the vertical axis (MY), the south-west about the horizontal axis (MX) and the south-east turned (R180), so that every copy's pins face the spine near the die's horizontal centre line.
+Across the die: a 10 um west margin, the west pair of clusters, a 6 um gap, the 72 um spine, a 6 um gap and the east pair. Up the die: two clusters and the 12 um channel between them. With the cluster outline above the die is 362.02 x 248.94 um (1.45:1). The north-west copy is placed as drawn (R0), the north-east mirrored about the vertical axis (MY), the south-west about the horizontal axis (MX) and the south-east turned (R180), so that every copy's pins face the spine near the die's horizontal centre line.
 
-The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins lie on the west edge within 30 um of the west channel, which a soft placement blockage keeps free for their wires. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard: 35 bumps with 156 M9 source points over their pads.
+The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins (482 with the clocks, resets and test pins) lie on the west edge within 30 um of the west channel. Their wires run along the west margin and through the west channel to the spine. Soft placement blockages keep logic out of both, and global placement leaves the pins out of its wire length, because their pull drew the AXI logic into the margin and the channel, whose wires then overflowed over the west partitions. Port buffers and repeaters may stand there. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard: 35 bumps with 156 M9 source points over their pads.
 
 Budgets
 -------
@@ -278,7 +278,7 @@ Static drop adds across the levels, so the 3% limit at 1.25 times the workload p
 Test
 ----
 
-Full scan uses the mux-D flop ``SDFHx1`` family, swapped in for ``DFFHQNx1`` after synthesis. Each cluster has eight chains of at most 320 flops, stitched by location. The top has eight ``clk`` chains, each through one chain of every cluster (in the order ``u_cluster0`` to ``u_cluster3``) and a top segment of about 320 flops, 1,591 flops in all, and one ``pclk`` chain of 68 flops. No chain ends on a synchronizer's first stage. The three asynchronous reset-synchronizer flops have no scan twin and stay off the chains.
+Full scan uses the mux-D flop ``SDFHx1`` family, swapped in for ``DFFHQNx1`` after synthesis. Each cluster has eight chains of at most 320 flops, stitched by location. The top has eight ``clk`` chains, each through one chain of every cluster (in the order ``u_cluster0`` to ``u_cluster3``) and then a top segment of about 320 flops whose last flop is the one nearest the chain's ``scan_out`` pin, and one ``pclk`` chain of 68 flops. The top segment follows the clusters, so that no cluster drives a west pin across the die. No chain ends on a synchronizer's first stage. The three asynchronous reset-synchronizer flops have no scan twin and stay off the chains.
 
 Design review
 -------------

@@ -43,18 +43,23 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/cts.odb flow/pcc_cluster/route.tcl
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb
 	$(call stream_gds,pcc_cluster,$(CLUSTER_BUILD)/final.def,$(CLUSTER_LEFS),$(CELL_GDS),$@)
 
-# views from the routed cluster, one corner a session
+# views from the routed cluster, one corner a session. the outline and pins
+# are those of the placed cluster, so an unchanged LEF keeps its date and
+# the top's floorplan stands; the top's tree is built on these views.
 $(CLUSTER_BUILD)/abstract/routed.stamp: $(CLUSTER_BUILD)/final.odb flow/pcc_cluster/abstract_routed.tcl \
     $(CLUSTER_BUILD)/abstract/pcc_cluster.func.sdc
 	$(call run_stage,$(BACKEND_ENV) CORNERS=slow $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/slow.log)
 	$(call run_stage,$(BACKEND_ENV) CORNERS=fast $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/fast.log)
 	$(call run_stage,$(BACKEND_ENV) CORNERS=typical $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/typical.log)
-	python3 flow/common/abstract_buses.py $(CLUSTER_BUILD)/abstract/pcc_cluster.lef \
+	python3 flow/common/abstract_buses.py $(CLUSTER_BUILD)/abstract/pcc_cluster_routed.lef \
 	  $(foreach corner,$(CORNERS),$(CLUSTER_BUILD)/abstract/pcc_cluster_$(corner).lib)
+	@cmp -s $(CLUSTER_BUILD)/abstract/pcc_cluster_routed.lef $(CLUSTER_BUILD)/abstract/pcc_cluster.lef || \
+	  cp $(CLUSTER_BUILD)/abstract/pcc_cluster_routed.lef $(CLUSTER_BUILD)/abstract/pcc_cluster.lef
 	@touch $@
 
 # top, on the routed cluster's views
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl constraints/pcc_top.func.sdc
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl constraints/pcc_top.func.sdc \
+    $(CLUSTER_BUILD)/abstract/routed.stamp
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/clock.tcl,$(TOP_BUILD)/cts.log)
 	@grep "FLW-00[26][01]" $(TOP_BUILD)/cts.log
 

@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and chains are stitched by location"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_flag_clr[0]", "ctl_flag_clr[1]", "ctl_flag_clr[2]", "ctl_flag_clr[3]", "ctl_flag_clr[4]"]
+reason = "clear bits 4:0 address the owner flags, which only the cluster clears"

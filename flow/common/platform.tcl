@@ -33,4 +33,11 @@ proc design_settings {} {
 
   # placed by the scan step and the clock tree only
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}]
+
+  # free sites beside each cell give the router pin access on M1 and M2;
+  # a level sets cell_padding in its setup, and every later legalization
+  # (tree, repair, ECO) reads it again here
+  if {[info exists ::cell_padding]} {
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  }
 }

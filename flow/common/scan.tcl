@@ -147,6 +147,35 @@ proc scan_thread {members input {output ""}} {
   }
 }
 
+# thread one chain between the net that drives an output port and the port,
+# ending on the member nearest the port
+proc scan_thread_tail {members output} {
+  set block [ord::get_db_block]
+  set port_box [$output getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set distance {apply {{inst x y} {
+    lassign [$inst getLocation] ix iy
+    return [expr {abs($ix - $x) + abs($iy - $y)}]
+  }}}
+  if {[{*}$distance [lindex $members 0] $port_x $port_y] < [{*}$distance [lindex $members end] $port_x $port_y]} {
+    set members [lreverse $members]
+  }
+  set net [$output getNet]
+  $output disconnect
+  $net rename "[$output getName]_head"
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set tail [$inst findITerm QN]
+    set net [$tail getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $tail connect $net
+    }
+  }
+  $output connect $net
+}
+
 # a partition: every flop on one clock, chains from scan_in to scan_out
 proc scan_stitch {scan_in scan_out chain_count} {
   set flops {}

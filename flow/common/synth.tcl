@@ -66,7 +66,7 @@ foreach lib $cell_libs {
 abc -D $::env(CLOCK_PERIOD_PS) {*}$abc_lib_args {*}$dont_use_args -constr $constraints \
   -script $::env(FLOW_HOME)/scripts/abc_speed.script
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y

@@ -17,5 +17,5 @@ write_timing_model -library_name pcc_cluster_$corner $views/pcc_cluster_$corner.
 report_clock_latency
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/pcc_cluster.lef
+  write_abstract_lef -bloat_occupied_layers $views/pcc_cluster_routed.lef
 }

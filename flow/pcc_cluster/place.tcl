@@ -4,11 +4,16 @@ read_db $build/pdn.odb
 design_settings
 read_sdc constraints/pcc_cluster.func.sdc
 
-# pins follow the logic once it has a first position
-global_placement -skip_io -density 0.6
+# the logic takes about 32% of the core outside the SRAMs. a target
+# density of 0.6 packed it at 50 to 70% in 10 um bins, beside empty SRAM
+# surroundings, and detailed routing did not converge there; with the
+# padding of the setup, 0.5 spreads it to about 40% and lets the
+# congestion estimate inflate what is still crowded.
+set density 0.5
+global_placement -skip_io -density $density
 place_boundary_pins
 
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -routability_driven -density $density
 
 # chains by location, before repair buffers the enable and the tails
 scan_stitch scan_in scan_out 8

@@ -7,6 +7,11 @@ source flow/common/platform.tcl
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# the logic fills a third of the core outside the SRAMs; one free site each
+# side of every cell keeps the end-of-line and spacing rules of M1 and M2
+# within the router's reach where the placer packs the logic closest
+set cell_padding 1
+
 # pins sit on the spine side, from the channel edge to mid-height, so that
 # every copy brings them next to the spine near the die's centre line.
 proc place_boundary_pins {} {

@@ -12,7 +12,7 @@ set db [ord::get_db]
 set cluster_master [$db findMaster pcc_cluster]
 set cluster_width [ord::dbu_to_microns [$cluster_master getWidth]]
 set cluster_height [ord::dbu_to_microns [$cluster_master getHeight]]
-set west_margin 5.0
+set west_margin 10.0
 set spine_gap 6.0
 set spine 72.0
 set channel 12.0
@@ -20,7 +20,8 @@ set margin_x 0.432
 set margin_y 0.54
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_width [expr {$west_margin + 2 * $cluster_width + 2 * $spine_gap + $spine}]
+# one grid step each for snapping the west and east pairs
+set core_width [expr {$west_margin + 2 * $cluster_width + 2 * $spine_gap + $spine + 2 * 0.432}]
 set core_height [expr {2 * $cluster_height + $channel}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height / 0.54) * 0.54}]
@@ -78,9 +79,14 @@ place_macro -macro_name [[lindex $stores 0] getName] -orientation R0 \
 place_macro -macro_name [[lindex $stores 1] getName] -orientation MY \
   -location "[grid $spine_centre ceil] $sram_y"
 
-# the west channel carries the AXI4 and APB wires to the spine, so the
-# placer keeps logic out of it; buffers may still be legalized there.
+# the AXI4 and APB wires run down the west margin and through the west
+# channel to the spine, so both are kept free of logic. repeaters and port
+# buffers may still be legalized there.
 set block [ord::get_db_block]
+set margin_blockage [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $west_x] [ord::microns_to_dbu $core_y1]]
+$margin_blockage setSoft
 set channel_blockage [odb::dbBlockage_create $block \
   [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu [expr {$south_y + $cluster_height}]] \
   [ord::microns_to_dbu [expr {$west_x + $cluster_width}]] [ord::microns_to_dbu $north_y]]

@@ -8,15 +8,20 @@ read_sdc constraints/pcc_top.func.sdc
 global_placement -skip_io -density 0.6
 place_top_pins
 
-global_placement -timing_driven -density 0.6
+# the west pins stand 140 um from the AXI and APB logic in the spine, and
+# their pull drew that logic into the margin and the channel, whose wires
+# then overflowed: the pins are left out of the wire length here too
+global_placement -skip_io -timing_driven -density 0.6
 
-# eight clk chains each take a top segment ahead of the clusters' chains,
-# which the RTL already strings together; the pclk flops form the ninth.
+# eight clk chains each take a top segment behind the clusters' chains,
+# which the RTL already strings together, and end at the west pins; the
+# pclk flops form the ninth. a segment ahead of the clusters left the
+# south-east cluster driving scan_out across the die.
 set groups [scan_flops_by_clock]
 set lengths {}
 set chain 0
 foreach members [scan_order [dict get $groups clk] 8] {
-  scan_thread $members [scan_port scan_in $chain]
+  scan_thread_tail $members [scan_port scan_out $chain]
   lappend lengths [llength $members]
   incr chain
 }
