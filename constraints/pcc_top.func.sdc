@@ -49,8 +49,11 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # core reset, from the fabric like AXI4
-set_input_delay {*}$core -max 560 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# the reset is asynchronous, so its delay counts from the clock's source:
+# measured from the tree's mean arrival it would carry the tree's latency
+# into the bound above
+set_input_delay -clock clk -max 560 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # AXI4 slave and interrupt
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]

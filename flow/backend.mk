@@ -36,9 +36,18 @@ $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/place.odb flow/pcc_cluster/clock.tcl 
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_cluster/clock.tcl,$(CLUSTER_BUILD)/cts.log)
 	@grep "FLW-00[26][01]" $(CLUSTER_BUILD)/cts.log
 
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/cts.odb flow/pcc_cluster/route.tcl
+$(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/cts.odb flow/pcc_cluster/route.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_cluster/route.tcl,$(CLUSTER_BUILD)/route.log)
-	@grep "FLW-007[02]" $(CLUSTER_BUILD)/route.log
+	@grep "FLW-0070" $(CLUSTER_BUILD)/route.log
+
+# the last setup misses, repaired by threshold swaps on extracted parasitics
+$(CLUSTER_BUILD)/repair_swaps.txt: $(CLUSTER_BUILD)/route.odb flow/pcc_cluster/repair.tcl flow/common/repair_routed.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_cluster/repair.tcl,$(CLUSTER_BUILD)/repair.log)
+	@grep "FLW-008[01]" $(CLUSTER_BUILD)/repair.log
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/repair_swaps.txt flow/pcc_cluster/final.tcl flow/common/finish.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_cluster/final.tcl,$(CLUSTER_BUILD)/final.log)
+	@grep "FLW-0072" $(CLUSTER_BUILD)/final.log
 
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb
 	$(call stream_gds,pcc_cluster,$(CLUSTER_BUILD)/final.def,$(CLUSTER_LEFS),$(CELL_GDS),$@)
@@ -63,9 +72,18 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl constraints/
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/clock.tcl,$(TOP_BUILD)/cts.log)
 	@grep "FLW-00[26][01]" $(TOP_BUILD)/cts.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/route.tcl,$(TOP_BUILD)/route.log)
-	@grep "FLW-007[02]" $(TOP_BUILD)/route.log
+	@grep "FLW-0070" $(TOP_BUILD)/route.log
+
+# the last setup misses, repaired by threshold swaps on extracted parasitics
+$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/route.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/repair.tcl,$(TOP_BUILD)/repair.log)
+	@grep "FLW-008[01]" $(TOP_BUILD)/repair.log
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/final.tcl,$(TOP_BUILD)/final.log)
+	@grep "FLW-0072" $(TOP_BUILD)/final.log
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds
 	$(call stream_gds,pcc_top,$(TOP_BUILD)/final.def,$(TOP_LEFS),$(CELL_GDS) $(CLUSTER_BUILD)/final.gds,$@)

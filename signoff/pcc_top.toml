@@ -47,7 +47,7 @@ modes = ["func"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["irq", "rst_n"]
+name = ["irq"]
 modes = ["func"]
 input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]

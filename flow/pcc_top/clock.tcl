@@ -17,26 +17,14 @@ foreach inst [$block getInsts] {
 }
 
 # each cluster's clock pin counts with the insertion delay of its timing
-# view. the builder puts the root at the centre of the sinks' region, which
-# the gates beside the west pins pull off the die centre; the trunk from
-# the pin is buffered.
+# view. the builder puts the root at the centre of the sinks' region, next
+# to the store SRAMs that cover the die centre; the trunk from the pin is
+# buffered.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# the die centre lies under the store SRAMs, so the root goes to the
-# nearest free rows, on the centre line beside the west store SRAM
 set die [$block getDieArea]
 set root [$block findInst clkbuf_0_clk]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set sram_x $centre_x
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
-    set sram_x [expr {min($sram_x, [[$inst getBBox] xMin])}]
-  }
-}
-$root setLocation [expr {$sram_x - [ord::microns_to_dbu 4.0]}] $centre_y
-detailed_placement
 lassign [$root getLocation] x y
 utl::info FLW 61 [format "clock root at %.1f, %.1f um; die centre %.1f, %.1f um" \
   [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
