@@ -232,12 +232,17 @@ The cluster outline follows from the synthesized cell area after the scan swap (
 
 Every SRAM pin edge faces at least 5 um of open core for hold buffers, and the floorplan script checks it. The partition routes signals on M1 to M6 and exposes VDD and VSS as M6 straps.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as it stands at commit d3a9cec, its last change, whose synthesized area sets both outlines. At 54% utilization the partition outline is 133.06 x 117.72 um (core 132.19 x 116.64 um), and the die that four copies imply with the spine, channel and margins below is 362.02 x 248.94 um, 1.45:1. The clock tree, repair and hold buffers raise the partition's utilization to about 57%, and the logic outside the SRAMs is placed at a target density of 0.5 with one free site either side of every cell, because a density of 0.6 did not route.
+
 Top
 ~~~
 
 Across the die: a 10 um west margin, the west pair of clusters, a 6 um gap, the 72 um spine, a 6 um gap and the east pair. Up the die: two clusters and the 12 um channel between them. With the cluster outline above the die is 362.02 x 248.94 um (1.45:1). The north-west copy is placed as drawn (R0), the north-east mirrored about the vertical axis (MY), the south-west about the horizontal axis (MX) and the south-east turned (R180), so that every copy's pins face the spine near the die's horizontal centre line.
 
-The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins (482 with the clocks, resets and test pins) lie on the west edge within 30 um of the west channel. Their wires run along the west margin and through the west channel to the spine. Soft placement blockages keep logic out of both, and global placement leaves the pins out of its wire length, because their pull drew the AXI logic into the margin and the channel, whose wires then overflowed over the west partitions. Port buffers and repeaters may stand there. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard: 35 bumps with 156 M9 source points over their pads.
+The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins (476 with the clocks, resets and test pins) lie on the west edge within 30 um of the west channel. Their wires run along the west margin and through the west channel to the spine. Soft placement blockages keep logic out of both, and global placement leaves the pins out of its wire length, because their pull drew the AXI logic into the margin and the channel, whose wires then overflowed over the west partitions. Port buffers and repeaters may stand there. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard: 35 bumps with 156 M9 source points over their pads.
 
 Budgets
 -------

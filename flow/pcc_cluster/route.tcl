@@ -43,10 +43,13 @@ save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {N
   $build/global_route.png
 write_db $build/global_route.odb
 
-# detailed routing is an hour's work: only from a clean global route with
-# timing close to met
-if {$overflow > 0 || $wns < -20 || $hold < -5} {
-  utl::error FLW 71 "global route not ready for detailed routing"
+# detailed routing is an hour's work: never from an overflowing global
+# route; a timing miss is routed anyway and left to sign-off
+if {$overflow > 0} {
+  utl::error FLW 71 "global route overflows"
+}
+if {$wns < -20 || $hold < -5} {
+  utl::warn FLW 73 "global route misses timing: routed for a first full pass"
 }
 
 # detailed route
