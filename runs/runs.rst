@@ -88,6 +88,42 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - 81.5%
      - ``backend_first.rst``
+   * - cluster, spread placement, split bus ports (trial)
+     - routed, repaired, GDS
+     - +9.8 (extracted, after swaps)
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 56.6%
+     - ``backend_second.rst``
+   * - cluster, spread placement, first routing
+     - sign-off
+     - +16.4 (sign-off)
+     - 0
+     - -3.0 (sign-off)
+     - 0
+     - 0
+     - 56.6%
+     - ``backend_second.rst``
+   * - cluster, routing margins
+     - sign-off
+     - +6.7 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 56.6%
+     - ``backend_second.rst``
+   * - top, west margin and channel kept free, on the routed cluster
+     - sign-off
+     - -71.9 (sign-off)
+     - -88.8
+     - -10.3 (sign-off)
+     - 0
+     - 0
+     - 80.6%
+     - ``backend_second.rst``
    * - bench on RTL, first full set
      - bench
      - -

@@ -25,8 +25,10 @@ proc netlist_of {level stage} {
   return [first_file [list build/signoff/$level/layout/final.v build/flow/$level/final.v]]
 }
 
+# sign-off names its extractions by the kit's corner (SS, FF)
 proc spef_of {level corner} {
-  return [first_file [list build/signoff/$level/parasitics/$corner.spef \
+  set kit [dict get {slow SS fast FF typical TT} $corner]
+  return [first_file [list build/signoff/$level/parasitics/$kit.spef build/signoff/$level/parasitics/$corner.spef \
     build/flow/$level/final_$corner.spef build/flow/$level/$corner.spef]]
 }
 
@@ -49,6 +51,13 @@ if {[info exists ::env(FLAT_CORNER)]} {
     read_verilog $joined
   }
   link_design pcc_top
+
+  # with a built tree the port budgets count from the registers' mean
+  # arrival; without this they counted from the clock source, and every
+  # port path carried the whole insertion delay
+  if {$netlist_stage ne "synth"} {
+    set ::clock_tree_built 1
+  }
   read_sdc constraints/pcc_top.$mode.sdc
   set_propagated_clock [all_clocks]
 

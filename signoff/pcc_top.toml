@@ -1,4 +1,4 @@
-include = "signoff/pcc_top.limits.toml"
+include = ["signoff/pcc_top.limits.toml", "signoff/pcc_top.sources.toml"]
 design = "designs/pcc_top.json"
 patience = 4
 

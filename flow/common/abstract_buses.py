@@ -21,6 +21,9 @@ def block_end(text, start):
 
 def group_buses(text):
     text = text.replace("\\[", "[").replace("\\]", "]")
+    # a netlist with bus ports gets bus groups from write_timing_model itself
+    if re.search(r"\n\s*bus\(", text):
+        return text
     cell = re.search(r'cell\s*\("?[\w$]+"?\)\s*\{', text)
     body_start = cell.end()
     body_end = block_end(text, cell.end() - 1) - 1

@@ -39,6 +39,21 @@ lassign [routed_state $block] cells_before pins_before
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 
+# the swap move can also pick a wider cell of the other flavor
+# (BUFx2_L for BUFx3_L at the top), which overlaps its neighbour: those
+# go back
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  set old [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$inst getMaster] ne $old && [[$inst getMaster] getWidth] != [$old getWidth]} {
+    $inst swapMaster $old
+    incr reverted
+  }
+}
+utl::info FLW 83 "repair: $reverted swaps to a wider cell taken back"
+
 lassign [routed_state $block] cells_after pins_after
 set touched [dict create]
 dict for {name members} $pins_after {
