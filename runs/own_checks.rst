@@ -70,8 +70,8 @@ On the final layouts of both levels (``runs/backend_second.rst``), run one at a 
      - PASS
      - 9 top chains, 12,777 flops, longest 1,591, and the cluster's 8 chains (longest 318) flushed; none of the 30 SRAMs enabled or changed
    * - ``make check-power POWER_STAGE=final``
-     - not finished
-     - the Verilator build and runs of the flat final netlists had not ended when this pass was recorded; the estimate on synthesized netlists above stands
+     - PASS
+     - standard cells at TT 2.305 mW idle, 4.781 mW with one cluster and 16.799 mW at full load, so idle is 13.7% (at most 15%) and one cluster 28.5% (at most 38%); SRAMs from Liberty 3.867, 6.295 and 16.487 mW, and from the specified access power 0, 2.745 and 14.301 mW (an estimate on the typical-only model); 99.8% of pins annotated; the full-load run scores at 39.28 cycles, as the model does. The clock tree takes 1.944 of the 2.305 mW at idle, so idle rose from 9.8% on the synthesized netlists
    * - ``make check-flat``
      - FAIL
      - slow func: setup -72.0 ps (TNS -438.2 ps), hold +18.8 ps; slow shift: setup -694.4 ps, hold +47.9 ps; fast func: setup +173.4 ps, hold -7.3 ps; fast shift: setup -398.7 ps, hold +3.6 ps

@@ -22,7 +22,7 @@ RTL freeze is not declared yet. The gate-level run of the final netlist found on
 | power at full load | reported | cluster 25.13 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 114 mW with each cluster at its own figure | `signoff run` power |
 | flops behind clock gates | at least 90% | 96.8% of 12,780 flops in the chip (cluster 96.9%, top 96.6%) on the final netlists | `make check-gating` |
 | SLVT share | at most 28% | 0% on the final netlists | `make check-gating` |
-| idle and one-cluster power | at most 15% and 38% of full load | 9.8% and 26.3% on synthesized netlists (estimate); the final-netlist run did not finish in this pass | `make check-power` |
+| idle and one-cluster power | at most 15% and 38% of full load | 13.7% and 28.5% on the final netlists at TT (standard cells 2.31, 4.78 and 16.80 mW; SRAMs reported beside, an estimate on the typical-only SRAM model); idle is 9.8% on synthesized netlists, and the clock tree takes 1.94 of the 2.31 mW at idle | `make check-power POWER_STAGE=final` |
 | control outputs known after reset | no X | 13 of 13 known over 300 cycles on the RTL, synthesized and final netlists | `make check-xprop` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (longest 1,591 flops) and the 8 of the cluster flushed through the final netlists, no SRAM enabled or changed | `make check-scan` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI | `signoff run --only`, `.ci/run` |
@@ -66,9 +66,9 @@ Closed:
 - constraints for both modes at both levels; the flow from synthesis to GDS at both levels, with scan stitched by location (8 chains per cluster of at most 318 flops; 8 `clk` chains through the four clusters and a top segment, and one `pclk` chain at the top), clock trees, routing, threshold-swap repair on the extracted block, fill and GDS, and the cluster's timing views written one corner a session from an SDC without a driving cell;
 - `pcc_cluster`: sign-off OPEN, 26 checks passed and the two below open. Setup +6.7 ps and hold +4.6 ps in both modes at every corner, 0 routing violations, DRC and LVS clean, static drop 0.175%, 25.13 mW at full load;
 - the top's global route: no overflow, where the first pass had 19,929, after the west margin widened to 10 um and logic was kept out of it and the west channel;
-- the project's own checks on the final netlists: the four-state reset run, the gating and SLVT share, utilization, the clock report and the scan flush pass (`runs/own_checks.rst`).
+- the project's own checks on the final netlists: the four-state reset run, the gating and SLVT share, utilization, the clock report, the scan flush and the power ratios (idle 13.7%, one cluster 28.5% of full load) pass (`runs/own_checks.rst`).
 
-Open, listed in `signoff/pending` with their figures:
+Open (the sign-off and own-check misses stand in `signoff/pending` with their figures):
 
 - `pcc_cluster` `gatesim`: the final netlist fails `test=resets` after a scan shift, which changes a byte of a cluster's parameter SRAM. The likely fix is in the SRAM wrappers (enable held off during reset), an RTL change that RTL freeze waits for;
 - `pcc_cluster` `clocks`: 17 clock pins reach 71.3 ps of slew at the typical corner (at most 60);
@@ -78,6 +78,5 @@ Open, listed in `signoff/pending` with their figures:
 - `pcc_top` `ir`: 4.69% on VDD and 3.26% on VSS at full load (at most 2.0%), worst at the clusters' supply pins, now that each cluster carries its own 25.13 mW (finding D4); the straps over the partitions need widening or more bump points;
 - `pcc_top` `levels`: open while the cluster is open;
 - flat timing across both levels (`make check-flat`): the same misses as the top's run, setup -72.0 ps in func and -694.4 ps in shift mode at the slow corner, hold -7.3 ps at the fast corner;
-- the power ratios on the final netlists (`make check-power POWER_STAGE=final`) did not finish in this pass; on synthesized netlists idle is 9.8% and one cluster 26.3% of full load (an estimate);
 - RTL freeze, which waits for the SRAM enable change above; the outline it keeps is stated in the specification;
 - `make signoff` from a clean checkout has not been run end to end; the results above were built stage by stage (`runs/backend_second.rst`).
