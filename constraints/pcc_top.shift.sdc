@@ -39,8 +39,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # rst_n asserts asynchronously at the synchronizers, so it is bounded
-# rather than timed against a clock edge
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# there rather than timed against a clock edge. Everywhere else the
+# test_mode bypass makes it a shift-rate input, timed by its input delay
+# below against the shift period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n]
 
 source /opt/signoff/sdc.tcl

@@ -94,7 +94,7 @@ Load/store and the local memories
      - 2
      - written by the load/store ports, read by the host
 
-Every macro is single-port, reads synchronously and has no write mask. Its read data is valid only in the cycle after an access, so every consumer samples it then. Each macro sits behind a wrapper (``pcc_sram_256x128``, ``pcc_sram_256x64``, ``pcc_sram_256x32``, ``pcc_sram_2048x39``) that asserts chip enable only on an access, gates the macro clock with that enable and holds chip enable low while ``scan_en`` is 1.
+Every macro is single-port, reads synchronously and has no write mask. Its read data is valid only in the cycle after an access, so every consumer samples it then. Each macro sits behind a wrapper (``pcc_sram_256x128``, ``pcc_sram_256x64``, ``pcc_sram_256x32``, ``pcc_sram_2048x39``) that asserts chip enable only on an access, gates the macro clock with that enable and holds chip enable low while ``scan_en`` is 1. The wrapper also holds chip enable low in the cycle after a clock edge that saw its level's synchronous reset asserted, through a flop that samples the reset every cycle and stays off the scan chains. A scan shift that ends inside a reset therefore cannot start an access from the state that the shift left in the flops. In functional use the request flops leave reset at the same edge as that flop, so no access is lost.
 
 A load/store access takes three cycles: the crossbar selects the address into the port's address register in cycle 1, the macro is accessed at the end of cycle 2, and the bank multiplexer and lane select load the output register at the end of cycle 3. The 6-to-1 bank multiplexer covers the two input buffers, the two parameter macros and the two result buffers.
 
@@ -196,7 +196,7 @@ Clocks and resets
 
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is 1, ``test_mode`` is 1, every clock gate passes its clock through its test enable, the reset synchronizers are bypassed and every SRAM chip enable is held low.
 
-``rst_n`` asserts asynchronously and is released through a two-flop synchronizer, then registered once more for each cluster. Every other core flop is reset synchronously by that signal, so that every flop has a scan twin. Only the synchronizers are asynchronous. A flop with a reset runs on an ungated clock, or behind a clock gate whose enable includes the reset (a register that must read zero after reset but otherwise loads under an enable), so that the reset reaches it while its functional enable is 0. Data registers have no reset.
+``rst_n`` asserts asynchronously and is released through a two-flop synchronizer, then registered once more for each cluster. The per-cluster reset register is a plain flop off the scan chains, so that during scan shift it follows ``rst_n`` through the ``test_mode`` bypass and a cluster sees its reset asserted at the first capture edge of a shift that ends inside a reset. Every other core flop is reset synchronously by that signal, so that every flop has a scan twin. Only the synchronizers are asynchronous. A flop with a reset runs on an ungated clock, or behind a clock gate whose enable includes the reset (a register that must read zero after reset but otherwise loads under an enable), so that the reset reaches it while its functional enable is 0. Data registers have no reset.
 
 A core reset alone empties the clusters, the AXI slave, the store's pipeline and the fan-out, clears every owner flag and counter, and leaves the memories' contents as they were. AXI ready outputs and ``cam_out_valid`` are 0 while it lasts. APB accesses to the core domain end with ``apb_pslverr``; APB-domain registers still answer. An APB reset alone resets the APB domain and leaves the core running; a request that the core has already seen is performed.
 
@@ -283,7 +283,7 @@ Static drop adds across the levels, so the 3% limit at 1.25 times the workload p
 Test
 ----
 
-Full scan uses the mux-D flop ``SDFHx1`` family, swapped in for ``DFFHQNx1`` after synthesis. Each cluster has eight chains of at most 320 flops, stitched by location. The top has eight ``clk`` chains, each through one chain of every cluster (in the order ``u_cluster0`` to ``u_cluster3``) and then a top segment of about 320 flops whose last flop is the one nearest the chain's ``scan_out`` pin, and one ``pclk`` chain of 68 flops. The top segment follows the clusters, so that no cluster drives a west pin across the die. No chain ends on a synchronizer's first stage. The three asynchronous reset-synchronizer flops have no scan twin and stay off the chains.
+Full scan uses the mux-D flop ``SDFHx1`` family, swapped in for ``DFFHQNx1`` after synthesis. Each cluster has eight chains of at most 320 flops, stitched by location. The top has eight ``clk`` chains, each through one chain of every cluster (in the order ``u_cluster0`` to ``u_cluster3``) and then a top segment of about 320 flops whose last flop is the one nearest the chain's ``scan_out`` pin, and one ``pclk`` chain of 68 flops. The top segment follows the clusters, so that no cluster drives a west pin across the die. No chain ends on a synchronizer's first stage. The three asynchronous reset-synchronizer flops have no scan twin and stay off the chains. The per-cluster reset register at the top and the SRAM wrappers' reset flops are plain flops kept off the chains by name in the scan swap (synthesis merges each level's copies into one flop), because they must follow ``rst_n`` during shift.
 
 Design review
 -------------

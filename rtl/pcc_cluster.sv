@@ -404,6 +404,7 @@ module pcc_cluster
   // data memories
   pcc_local_mem u_local_mem (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .port_enable(ls_mem_enable),
     .port_write(ls_mem_write),

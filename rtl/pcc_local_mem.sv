@@ -1,5 +1,6 @@
 module pcc_local_mem (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             scan_en,
   input  logic [1:0]       port_enable,
   input  logic [1:0]       port_write,
@@ -39,6 +40,7 @@ module pcc_local_mem (
   for (genvar index = 0; index < 4; index++) begin : g_wide
     pcc_sram_256x64 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .scan_en(scan_en),
       .ce(enable[index]),
       .we(host_hit[index] & host_write),
@@ -59,6 +61,7 @@ module pcc_local_mem (
 
     pcc_sram_256x32 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .scan_en(scan_en),
       .ce(enable[index]),
       .we(write_enable),

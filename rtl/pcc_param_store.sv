@@ -155,6 +155,7 @@ module pcc_param_store (
 
     pcc_sram_2048x39 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .scan_en(scan_en),
       .ce(macro_ce[b]),
       .we(macro_we[b]),

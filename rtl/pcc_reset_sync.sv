@@ -28,7 +28,11 @@ module pcc_reset_sync (
 
   assign core_rst_n = test_mode ? rst_n : release_second;
 
-  // one more register per cluster, placed near its partition
+  // one more register per cluster, placed near its partition. These flops
+  // stay off the scan chains: during scan shift they follow rst_n (through
+  // the test_mode bypass), so a shift that ends inside a reset hands the
+  // clusters an asserted reset at the first capture edge, whatever state
+  // the shift left in the chains.
   always_ff @(posedge clk) begin
     cluster_rst_n <= {4{core_rst_n}};
   end

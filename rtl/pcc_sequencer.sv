@@ -243,6 +243,7 @@ module pcc_sequencer
   // microcode sram
   pcc_sram_256x128 u_ucode (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .ce(fetch_enable | host_enable),
     .we(host_write),

@@ -1,5 +1,6 @@
 module pcc_sram_2048x39 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
@@ -10,9 +11,21 @@ module pcc_sram_2048x39 (
 
   logic enable;
   logic macro_clk;
+  logic out_of_reset;
 
-  // no macro access during scan shift
-  assign enable = ce & ~scan_en;
+  // Reset as seen at the last clock edge. This flop stays off the scan
+  // chains, so it still follows rst_n during scan shift: when shift ends
+  // inside a reset, the first capture edge finds it low, and the chip
+  // enable that the flops left by the shift may present never reaches
+  // the macro. In functional use the request flops leave reset in the
+  // same edge as this flop, so no access is lost.
+  always_ff @(posedge clk) begin
+    out_of_reset <= rst_n;
+  end
+
+  // no macro access during scan shift, while the gate still passes the
+  // clock, nor in the edge after a reset was seen
+  assign enable = ce & ~scan_en & out_of_reset;
 
   pcc_clock_gate u_clock_gate (
     .clk(clk),

@@ -1,12 +1,24 @@
-# scan flop swap
-proc scan_swap {scan_enable} {
+# scan flop swap. Flops whose names match one of keep_patterns stay plain
+# and off the chains: the reset register and the SRAM wrappers' reset flops
+# must follow rst_n during shift.
+proc scan_swap {scan_enable {keep_patterns {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $scan_enable] getNet]
   set swapped 0
+  set kept 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFFHQNx([123])_ASAP7_75t_([RL])$} $master -> drive vt]} {
+    set keep 0
+    foreach pattern $keep_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set keep 1
+      }
+    }
+    if {$keep && [string match DFFHQNx* $master]} {
+      utl::info FLW 2 "scan: [$inst getName] stays off the chains"
+      incr kept
+    } elseif {[regexp {^DFFHQNx([123])_ASAP7_75t_([RL])$} $master -> drive vt]} {
       # dbInst swapMaster needs equal pin lists, so the flop is made anew
       set name [$inst getName]
       set connections {}
@@ -33,7 +45,10 @@ proc scan_swap {scan_enable} {
       }
     }
   }
-  utl::info FLW 1 "scan: $swapped flops swapped to SDFH"
+  utl::info FLW 1 "scan: $swapped flops swapped to SDFH, $kept kept plain"
+  if {[llength $keep_patterns] > 0 && $kept == 0} {
+    utl::error FLW 3 "scan: no flop matches $keep_patterns"
+  }
   return $swapped
 }
 

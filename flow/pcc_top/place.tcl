@@ -4,6 +4,11 @@ read_db $build/pdn.odb
 design_settings
 read_sdc constraints/pcc_top.func.sdc
 
+# synthesis strings its fanout buffers in series (five BUFx2 of fanout ten
+# cost 440 ps ahead of a store clock gate), so they are removed and the
+# repairs below buffer by placement
+remove_buffers
+
 # pins follow the logic once it has a first position
 global_placement -skip_io -density 0.6
 place_top_pins

@@ -23,7 +23,9 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 # incremental global route then crashed in legalization (GRT dirty-net
 # callback), so the repaired placement is routed again from scratch.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 20
+# routing left 21 store write-data endpoints 10 ps short of hold at the
+# fast corner after a 20 ps margin here
+repair_timing -hold -hold_margin 35
 detailed_placement
 check_placement
 global_connect
