@@ -177,7 +177,15 @@ set unstitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQNx* $master]} {
-    fail "flop [$inst getName] is not a scan flop"
+    set plain 0
+    foreach pattern $plain_flops {
+      if {[string match $pattern [$inst getName]]} {
+        set plain 1
+      }
+    }
+    if {!$plain} {
+      fail "flop [$inst getName] is not a scan flop"
+    }
   }
   if {[string match SDFHx* $master]} {
     incr scan_flops
@@ -190,9 +198,23 @@ if {$::env(STAGE) ne "floorplan" && $::env(STAGE) ne "pdn"} {
   if {$unstitched} {
     fail "$unstitched of $scan_flops scan flops have no scan input"
   }
+  # segments start at the scan inputs and, at the top, at the partitions'
+  # scan outputs, behind which the top segments follow
+  set starts {}
   foreach port [$block getBTerms] {
-    if {![string match scan_in* [$port getName]]} continue
-    set net [$port getNet]
+    if {[string match scan_in* [$port getName]]} {
+      lappend starts [$port getName] [$port getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pcc_cluster"} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend starts "[$inst getName]/[[$iterm getMTerm] getName]" [$iterm getNet]
+      }
+    }
+  }
+  foreach {start net} $starts {
     set length 0
     set end ""
     for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
@@ -226,12 +248,12 @@ if {$::env(STAGE) ne "floorplan" && $::env(STAGE) ne "pdn"} {
       }
       set net $next
     }
-    utl::info FLW 41 "chain from [$port getName]: $length flops at this level, ending at '$end'"
-    if {$length == 0 || $length > 400} {
-      fail "chain from [$port getName] holds $length flops at this level"
+    utl::info FLW 41 "segment from $start: $length flops at this level, ending at '$end'"
+    if {$length > 400 || ($length == 0 && [string match scan_out* $end])} {
+      fail "segment from $start ends at $end with $length flops at this level"
     }
     if {$end eq ""} {
-      fail "chain from [$port getName] reaches neither a scan output nor a partition"
+      fail "segment from $start reaches neither a scan output nor a partition"
     }
   }
 }

@@ -1,4 +1,4 @@
 # generated from the top floorplan by flow/pcc_top/bumps.tcl (make floorplan-top checks that it is current)
 [power]
-sources.VDD = [["M9", 33.333, 66.470], ["M9", 33.333, 70.470], ["M9", 33.333, 74.470], ["M9", 33.333, 78.470], ["M9", 33.333, 82.470], ["M9", 33.333, 166.470], ["M9", 33.333, 170.470], ["M9", 33.333, 174.470], ["M9", 33.333, 178.470], ["M9", 33.333, 182.470], ["M9", 83.333, 28.470], ["M9", 83.333, 32.470], ["M9", 83.333, 116.470], ["M9", 83.333, 120.470], ["M9", 83.333, 124.470], ["M9", 83.333, 128.470], ["M9", 83.333, 132.470], ["M9", 83.333, 216.470], ["M9", 83.333, 220.470], ["M9", 83.333, 224.470], ["M9", 133.333, 66.470], ["M9", 133.333, 70.470], ["M9", 133.333, 74.470], ["M9", 133.333, 78.470], ["M9", 133.333, 82.470], ["M9", 133.333, 166.470], ["M9", 133.333, 170.470], ["M9", 133.333, 174.470], ["M9", 133.333, 178.470], ["M9", 133.333, 182.470], ["M9", 183.333, 28.470], ["M9", 183.333, 32.470], ["M9", 183.333, 116.470], ["M9", 183.333, 120.470], ["M9", 183.333, 124.470], ["M9", 183.333, 128.470], ["M9", 183.333, 132.470], ["M9", 183.333, 216.470], ["M9", 183.333, 220.470], ["M9", 183.333, 224.470], ["M9", 233.333, 66.470], ["M9", 233.333, 70.470], ["M9", 233.333, 74.470], ["M9", 233.333, 78.470], ["M9", 233.333, 82.470], ["M9", 233.333, 166.470], ["M9", 233.333, 170.470], ["M9", 233.333, 174.470], ["M9", 233.333, 178.470], ["M9", 233.333, 182.470], ["M9", 283.333, 28.470], ["M9", 283.333, 32.470], ["M9", 283.333, 116.470], ["M9", 283.333, 120.470], ["M9", 283.333, 124.470], ["M9", 283.333, 128.470], ["M9", 283.333, 132.470], ["M9", 283.333, 216.470], ["M9", 283.333, 220.470], ["M9", 283.333, 224.470], ["M9", 333.333, 66.470], ["M9", 333.333, 70.470], ["M9", 333.333, 74.470], ["M9", 333.333, 78.470], ["M9", 333.333, 82.470], ["M9", 333.333, 166.470], ["M9", 333.333, 170.470], ["M9", 333.333, 174.470], ["M9", 333.333, 178.470], ["M9", 333.333, 182.470]]
-sources.VSS = [["M9", 27.083, 20.470], ["M9", 27.083, 24.470], ["M9", 27.083, 28.470], ["M9", 27.083, 32.470], ["M9", 27.083, 116.470], ["M9", 27.083, 120.470], ["M9", 27.083, 124.470], ["M9", 27.083, 128.470], ["M9", 27.083, 132.470], ["M9", 27.083, 216.470], ["M9", 27.083, 220.470], ["M9", 27.083, 224.470], ["M9", 27.083, 228.470], ["M9", 27.083, 232.470], ["M9", 77.083, 66.470], ["M9", 77.083, 70.470], ["M9", 77.083, 74.470], ["M9", 77.083, 78.470], ["M9", 77.083, 82.470], ["M9", 77.083, 166.470], ["M9", 77.083, 170.470], ["M9", 77.083, 174.470], ["M9", 77.083, 178.470], ["M9", 77.083, 182.470], ["M9", 127.083, 20.470], ["M9", 127.083, 24.470], ["M9", 127.083, 28.470], ["M9", 127.083, 32.470], ["M9", 127.083, 116.470], ["M9", 127.083, 120.470], ["M9", 127.083, 124.470], ["M9", 127.083, 128.470], ["M9", 127.083, 132.470], ["M9", 127.083, 216.470], ["M9", 127.083, 220.470], ["M9", 127.083, 224.470], ["M9", 127.083, 228.470], ["M9", 127.083, 232.470], ["M9", 177.083, 66.470], ["M9", 177.083, 70.470], ["M9", 177.083, 74.470], ["M9", 177.083, 78.470], ["M9", 177.083, 82.470], ["M9", 177.083, 166.470], ["M9", 177.083, 170.470], ["M9", 177.083, 174.470], ["M9", 177.083, 178.470], ["M9", 177.083, 182.470], ["M9", 227.083, 20.470], ["M9", 227.083, 24.470], ["M9", 227.083, 28.470], ["M9", 227.083, 32.470], ["M9", 227.083, 116.470], ["M9", 227.083, 120.470], ["M9", 227.083, 124.470], ["M9", 227.083, 128.470], ["M9", 227.083, 132.470], ["M9", 227.083, 216.470], ["M9", 227.083, 220.470], ["M9", 227.083, 224.470], ["M9", 227.083, 228.470], ["M9", 227.083, 232.470], ["M9", 277.083, 66.470], ["M9", 277.083, 70.470], ["M9", 277.083, 74.470], ["M9", 277.083, 78.470], ["M9", 277.083, 82.470], ["M9", 277.083, 166.470], ["M9", 277.083, 170.470], ["M9", 277.083, 174.470], ["M9", 277.083, 178.470], ["M9", 277.083, 182.470], ["M9", 327.083, 20.470], ["M9", 327.083, 24.470], ["M9", 327.083, 28.470], ["M9", 327.083, 32.470], ["M9", 327.083, 116.470], ["M9", 327.083, 120.470], ["M9", 327.083, 124.470], ["M9", 327.083, 128.470], ["M9", 327.083, 132.470], ["M9", 327.083, 216.470], ["M9", 327.083, 220.470], ["M9", 327.083, 224.470], ["M9", 327.083, 228.470], ["M9", 327.083, 232.470]]
+sources.VDD = [["M9", 32.571, 76.032], ["M9", 32.571, 69.782], ["M9", 26.321, 76.032], ["M9", 26.321, 69.782], ["M9", 32.571, 176.032], ["M9", 32.571, 169.782], ["M9", 26.321, 176.032], ["M9", 26.321, 169.782], ["M9", 82.571, 26.032], ["M9", 82.571, 19.782], ["M9", 76.321, 26.032], ["M9", 76.321, 19.782], ["M9", 82.571, 126.032], ["M9", 82.571, 119.782], ["M9", 76.321, 126.032], ["M9", 76.321, 119.782], ["M9", 82.571, 226.032], ["M9", 82.571, 219.782], ["M9", 76.321, 226.032], ["M9", 76.321, 219.782], ["M9", 132.571, 76.032], ["M9", 132.571, 69.782], ["M9", 126.321, 76.032], ["M9", 126.321, 69.782], ["M9", 132.571, 176.032], ["M9", 132.571, 169.782], ["M9", 126.321, 176.032], ["M9", 126.321, 169.782], ["M9", 182.571, 26.032], ["M9", 182.571, 19.782], ["M9", 176.321, 26.032], ["M9", 176.321, 19.782], ["M9", 182.571, 126.032], ["M9", 182.571, 119.782], ["M9", 176.321, 126.032], ["M9", 176.321, 119.782], ["M9", 182.571, 226.032], ["M9", 182.571, 219.782], ["M9", 176.321, 226.032], ["M9", 176.321, 219.782], ["M9", 232.571, 76.032], ["M9", 232.571, 69.782], ["M9", 226.321, 76.032], ["M9", 226.321, 69.782], ["M9", 232.571, 176.032], ["M9", 232.571, 169.782], ["M9", 226.321, 176.032], ["M9", 226.321, 169.782], ["M9", 282.571, 26.032], ["M9", 282.571, 19.782], ["M9", 276.321, 26.032], ["M9", 276.321, 19.782], ["M9", 282.571, 126.032], ["M9", 282.571, 119.782], ["M9", 276.321, 126.032], ["M9", 276.321, 119.782], ["M9", 282.571, 226.032], ["M9", 282.571, 219.782], ["M9", 276.321, 226.032], ["M9", 276.321, 219.782], ["M9", 332.571, 76.032], ["M9", 332.571, 69.782], ["M9", 326.321, 76.032], ["M9", 326.321, 69.782], ["M9", 332.571, 176.032], ["M9", 332.571, 169.782], ["M9", 326.321, 176.032], ["M9", 326.321, 169.782]]
+sources.VSS = [["M9", 35.696, 29.157], ["M9", 35.696, 22.907], ["M9", 29.446, 29.157], ["M9", 29.446, 22.907], ["M9", 35.696, 129.157], ["M9", 35.696, 122.907], ["M9", 29.446, 129.157], ["M9", 29.446, 122.907], ["M9", 35.696, 229.157], ["M9", 35.696, 222.907], ["M9", 29.446, 229.157], ["M9", 29.446, 222.907], ["M9", 85.696, 79.157], ["M9", 85.696, 72.907], ["M9", 79.446, 79.157], ["M9", 79.446, 72.907], ["M9", 85.696, 179.157], ["M9", 85.696, 172.907], ["M9", 79.446, 179.157], ["M9", 79.446, 172.907], ["M9", 135.696, 29.157], ["M9", 135.696, 22.907], ["M9", 129.446, 29.157], ["M9", 129.446, 22.907], ["M9", 135.696, 129.157], ["M9", 135.696, 122.907], ["M9", 129.446, 129.157], ["M9", 129.446, 122.907], ["M9", 135.696, 229.157], ["M9", 135.696, 222.907], ["M9", 129.446, 229.157], ["M9", 129.446, 222.907], ["M9", 185.696, 79.157], ["M9", 185.696, 72.907], ["M9", 179.446, 79.157], ["M9", 179.446, 72.907], ["M9", 185.696, 179.157], ["M9", 185.696, 172.907], ["M9", 179.446, 179.157], ["M9", 179.446, 172.907], ["M9", 235.696, 29.157], ["M9", 235.696, 22.907], ["M9", 229.446, 29.157], ["M9", 229.446, 22.907], ["M9", 235.696, 129.157], ["M9", 235.696, 122.907], ["M9", 229.446, 129.157], ["M9", 229.446, 122.907], ["M9", 235.696, 229.157], ["M9", 235.696, 222.907], ["M9", 229.446, 229.157], ["M9", 229.446, 222.907], ["M9", 285.696, 79.157], ["M9", 285.696, 72.907], ["M9", 279.446, 79.157], ["M9", 279.446, 72.907], ["M9", 285.696, 179.157], ["M9", 285.696, 172.907], ["M9", 279.446, 179.157], ["M9", 279.446, 172.907], ["M9", 335.696, 29.157], ["M9", 335.696, 22.907], ["M9", 329.446, 29.157], ["M9", 329.446, 22.907], ["M9", 335.696, 129.157], ["M9", 335.696, 122.907], ["M9", 329.446, 129.157], ["M9", 329.446, 122.907], ["M9", 335.696, 229.157], ["M9", 335.696, 222.907], ["M9", 329.446, 229.157], ["M9", 329.446, 222.907]]

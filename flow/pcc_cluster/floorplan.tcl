@@ -6,7 +6,7 @@ read_verilog $build/synth.v
 link_design $design
 
 # scan flops before sizing, since SDFH is a quarter larger than DFFHQN
-scan_swap scan_en {*out_of_reset*}
+scan_swap scan_en $plain_flops
 
 # outline: cells and SRAMs at 54% of the core, in the 128:113 shape of the first estimate
 set block [ord::get_db_block]

@@ -1,6 +1,10 @@
 set design pcc_cluster
 set build build/flow/pcc_cluster
 set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+# flops that follow rst_n during shift and stay off the scan chains: the
+# SRAM wrappers' reset flops
+set plain_flops {*out_of_reset*}
 source flow/common/platform.tcl
 
 # the partition routes M1 to M6 and keeps M6 for its supply pins

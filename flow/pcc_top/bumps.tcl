@@ -1,8 +1,9 @@
-# source points for the IR check: M9 points on the straps of each bump's
-# net under its pad footprint, written as a [power] table.
+# source points for the IR check: one M9 point on every crossing of a bump's
+# own M8 and M9 straps that lies wholly under its pad, written as a [power]
+# table. The points sit on the M8-M9 via arrays because the solver drops a
+# source that covers none of its nodes.
 set bump_pitch 50.0
 set pad_size 16.0
-set point_step 4.0
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x1 [ord::dbu_to_microns [$die xMax]]
@@ -11,15 +12,19 @@ set centre_x [expr {$die_x1 / 2}]
 set centre_y [expr {$die_y1 / 2}]
 set half_pad [expr {$pad_size / 2}]
 
-# M9 strap shapes of each net
-set straps [dict create VDD {} VSS {}]
+# M8 and M9 strap shapes of each net
+set straps [dict create]
 foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  foreach swire [$net getSWires] {
+  dict set straps $name [dict create M8 {} M9 {}]
+  foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $name [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M8 M9}} continue
+      dict with straps $name {
+        lappend $layer [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      }
     }
   }
 }
@@ -34,13 +39,16 @@ for {set column $column_first} {$centre_x + $column * $bump_pitch + $half_pad <=
     set y [expr {$centre_y + $row * $bump_pitch}]
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     incr bumps
-    foreach strap [dict get $straps $net] {
-      lassign $strap x0 y0 x1 y1
-      if {$x1 < $x - $half_pad || $x0 > $x + $half_pad} continue
+    foreach vertical [dict get $straps $net M9] {
+      lassign $vertical x0 y0 x1 y1
+      if {$x0 < $x - $half_pad || $x1 > $x + $half_pad} continue
       set strap_x [expr {($x0 + $x1) / 2}]
-      for {set point_y [expr {$y - $half_pad}]} {$point_y <= $y + $half_pad} {set point_y [expr {$point_y + $point_step}]} {
-        if {$point_y < $y0 || $point_y > $y1} continue
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      foreach horizontal [dict get $straps $net M8] {
+        lassign $horizontal left bottom right top
+        if {$bottom < $y - $half_pad || $top > $y + $half_pad} continue
+        set strap_y [expr {($bottom + $top) / 2}]
+        if {$strap_y < $y0 || $strap_y > $y1 || $strap_x < $left || $strap_x > $right} continue
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
       }
     }
   }

@@ -4,7 +4,7 @@ source flow/common/sram.tcl
 
 read_verilog $build/synth.v
 link_design $design
-scan_swap scan_en {*out_of_reset* *cluster_rst_n*}
+scan_swap scan_en $plain_flops
 
 # die from the cluster outline: west margin, west pair, gap, spine, gap and
 # east pair across; two clusters and the channel between them up.

@@ -6,13 +6,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# bumps stand on a 50 um checkerboard centred on the die. M9 and M8 straps
-# run in VDD-VSS pairs centred on every bump column and row, and halfway
-# between, so each bump lands on a strap of its own net.
+# bumps stand on a 50 um checkerboard centred on the die. M8 and M9 straps
+# alternate VSS and VDD every 3.125 um, a period that divides the bump pitch,
+# so every 16 um pad covers two to three straps of its own net each way.
 set bump_pitch 50.0
-set strap_pitch [expr {$bump_pitch / 2}]
+set strap_pitch [expr {$bump_pitch / 8}]
 set strap_width 1.6
-set pair_offset 3.125
+set pair_offset [expr {$strap_pitch / 4}]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -20,8 +20,9 @@ set centre_x [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
 set centre_y [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
-set m9_offset [expr {fmod($centre_x - $pair_offset - $strap_width / 2 - $core_x0, $strap_pitch)}]
-set m8_offset [expr {fmod($centre_y - $pair_offset - $strap_width / 2 - $core_y0, $strap_pitch)}]
+# pdngen puts VSS first and measures the offset to that strap's centre
+set m9_offset [expr {fmod($centre_x - $pair_offset - $core_x0, $strap_pitch)}]
+set m8_offset [expr {fmod($centre_y - $pair_offset - $core_y0, $strap_pitch)}]
 set pair_spacing [expr {2 * $pair_offset - $strap_width}]
 
 # rails, M5 and M6 in the spine, M7 over everything, M8 and M9 from the bumps
@@ -42,9 +43,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 # M8-M9 arrays at the default pitch break the wire rules in the GDS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: the M7 straps land on their M6 supply pins
+# partitions: dense M7 from M8 down to their M6 supply pins
 define_pdn_grid -name partition -macro -cells pcc_cluster -voltage_domains Core
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # parameter store SRAMs: M5 straps over their M4 supply pins
 define_pdn_grid -name sram -macro -cells fakeram7_2048x39 -voltage_domains Core -halo {2 2 2 2}

@@ -1,6 +1,10 @@
 set design pcc_top
 set build build/flow/pcc_top
 set macros {fakeram7_2048x39}
+
+# flops that follow rst_n during shift and stay off the scan chains: the
+# SRAM wrappers' reset flops and the per-cluster reset register
+set plain_flops {*out_of_reset* *cluster_rst_n*}
 source flow/common/platform.tcl
 
 # the clusters as placed partitions: abstract LEF and one timing view a corner
