@@ -22,6 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the microcode register and sit on the root's first branches
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels
+source flow/common/clock_leaves.tcl
 
 # port budgets follow the tree's mean arrival
 set ::clock_tree_built 1

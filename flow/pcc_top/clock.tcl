@@ -22,11 +22,10 @@ foreach inst [$block getInsts] {
 # buffered.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
+source flow/common/clock_leaves.tcl
 
-# the spine's sparse registers hang straight on third-level tree buffers
-# over 60 um, whose clock-pin slew reached 114 ps after routing; wires over
-# 70 um get repeaters (13 on the last placement, worst estimate 125 to 62 ps)
-repair_clock_nets -max_wire_length 70
+# legal clock buffers first, so that the repairs see the final latencies
+detailed_placement
 
 set die [$block getDieArea]
 set root [$block findInst clkbuf_0_clk]

@@ -24,8 +24,8 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 # callback), so the repaired placement is routed again from scratch.
 estimate_parasitics -placement
 # routing left 21 store write-data endpoints 10 ps short of hold at the
-# fast corner after a 20 ps margin here
-repair_timing -hold -hold_margin 35
+# fast corner after a 20 ps margin here; 35 ps ran out of buffers
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement
 global_connect
