@@ -5,18 +5,18 @@ pcc_cluster,bench_power_from_ns,21675
 pcc_cluster,bench_power_to_ns,73397
 pcc_cluster,bench_reload_cycles,671
 pcc_cluster,bench_score_cycles,39.28
-pcc_cluster,cell_area_um2,3827.77
+pcc_cluster,cell_area_um2,3813.28
 pcc_cluster,core_area_um2,15418.9
 pcc_cluster,die_area_um2,15663.4
 pcc_cluster,excepted_endpoints,0
 pcc_cluster,exceptions,2
-pcc_cluster,hold_slack_ns,0.00462
+pcc_cluster,hold_slack_ns,0.003701
 pcc_cluster,period_ns,1.25
-pcc_cluster,power_mw,25.1335
-pcc_cluster,setup_slack_ns,0.006705
-pcc_cluster,synth_cells,25978
-pcc_cluster,timed_endpoints,10978
-pcc_cluster,wire_length_um,253352
+pcc_cluster,power_mw,25.0282
+pcc_cluster,setup_slack_ns,0.010125
+pcc_cluster,synth_cells,26082
+pcc_cluster,timed_endpoints,10980
+pcc_cluster,wire_length_um,250169
 pcc_top,bench_cycles,58717
 pcc_top,bench_fma_units,2
 pcc_top,bench_power_from_ns,21675
