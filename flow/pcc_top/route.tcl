@@ -32,6 +32,17 @@ global_connect
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 
+# the placement estimates missed up to 57 ps of wire on spread clock leaves,
+# so hold is repaired once more on the routed estimates, then routed again
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_connect
+file delete $build/reports/global_route_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $build/reports/global_route_congestion.rpt
+
 estimate_parasitics -global_routing
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
