@@ -38,11 +38,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# rst_n asserts asynchronously at the synchronizers, so it is bounded
-# there rather than timed against a clock edge. Everywhere else the
-# test_mode bypass makes it a shift-rate input, timed by its input delay
-# below against the shift period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+# rst_n asserts asynchronously, so it is bounded rather than timed against
+# a clock edge. In shift mode test_mode bypasses the synchronizers and the
+# tester drives rst_n beside the scan inputs, which keep 60% of the period
+# outside, so the bound is the other 40%.
+set_max_delay [expr {0.4 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 source /opt/signoff/sdc.tcl
