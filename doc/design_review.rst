@@ -133,4 +133,4 @@ The architecture plan was reviewed against the requirements by three independent
      - A ``FLAGS`` write of the parameter flag is refused while a fan-out targets that cluster.
      - ``flags``
 
-After the first full pass (``runs/backend_second.rst``) the covering runs stand as follows. R8: the four-state reset run leaves 13 of 13 control outputs known on the final netlists too. R12: the scan flush through the final netlists enables and changes no SRAM, but sign-off's gate-level run of ``resets`` on the final cluster netlist finds a parameter SRAM byte changed after a scan shift, which is open. D3: ``crossings`` passes at the top on the final netlist, with the reset synchronizer and the APB handshake listed. D4 and R15: the top's ``ir`` run carries each cluster's own 25.13 mW and reads 4.69% on VDD and 3.26% on VSS, over the 2.0% share, which is open; the cluster reads 0.175%. R16: on the final netlists idle is 13.7% and one cluster 28.5% of full-load cell power, with the SRAM power reported beside.
+On the frozen RTL (``runs/backend_third.rst``) the covering runs stand as follows. R8: the four-state reset run leaves 13 of 13 control outputs known on the RTL, synthesized and final netlists. R12: the scan flush through the final netlists enables and changes no SRAM, and sign-off's gate-level run of ``resets`` on the final cluster netlist now passes, because the SRAM wrappers also hold chip enable off in the edge after a reset and the per-cluster reset register stays off the chains. D3: ``crossings`` passes at the top on the final netlist, with the reset synchronizer and the APB handshake listed. D4 and R15: the top's ``ir`` run carries each cluster's own 25.03 mW and reads 1.03% on VDD and 1.04% on VSS, within the 2.0% share; the cluster reads 0.121% and 0.175%. R16: on the final netlists idle is 13.6% and one cluster 28.2% of full-load cell power, with the SRAM power reported beside.

@@ -194,6 +194,8 @@ Clocks and resets
      - 10 ns
      - APB-domain registers and the APB side of the handshake; asynchronous to ``clk``
 
+``clk`` feeds one tree from a root near the die centre to the four cluster clock pins and the top's registers, balanced against each cluster's clock-pin latency from its timing view. In both levels every leaf buffer of the tree stands at the centre of the registers it drives, because the builder's level balancing can leave one beside its clock gate, up to 60 um from its registers.
+
 In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is 1, ``test_mode`` is 1, every clock gate passes its clock through its test enable, the reset synchronizers are bypassed and every SRAM chip enable is held low.
 
 ``rst_n`` asserts asynchronously and is released through a two-flop synchronizer, then registered once more for each cluster. The per-cluster reset register is a plain flop off the scan chains, so that during scan shift it follows ``rst_n`` through the ``test_mode`` bypass and a cluster sees its reset asserted at the first capture edge of a shift that ends inside a reset. Every other core flop is reset synchronously by that signal, so that every flop has a scan twin. Only the synchronizers are asynchronous. A flop with a reset runs on an ungated clock, or behind a clock gate whose enable includes the reset (a register that must read zero after reset but otherwise loads under an enable), so that the reset reaches it while its functional enable is 0. Data registers have no reset.
@@ -235,14 +237,14 @@ Every SRAM pin edge faces at least 5 um of open core for hold buffers, and the f
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen as it stands at commit d3a9cec, its last change, whose synthesized area sets both outlines. At 54% utilization the partition outline is 133.06 x 117.72 um (core 132.19 x 116.64 um), and the die that four copies imply with the spine, channel and margins below is 362.02 x 248.94 um, 1.45:1. The clock tree, repair and hold buffers raise the partition's utilization to about 57%, and the logic outside the SRAMs is placed at a target density of 0.5 with one free site either side of every cell, because a density of 0.6 did not route.
+The RTL is frozen as it stands at commit b9a0649, whose last change holds the SRAM chip enables off in the edge after a reset (found by the gate-level ``resets`` run). Its synthesized area sets both outlines, which that change left as they were. At 54% utilization the partition outline is 133.06 x 117.72 um (core 132.19 x 116.64 um), and the die that four copies imply with the spine, channel and margins below is 362.02 x 248.94 um, 1.45:1. The clock tree, repair and hold buffers raise the partition's utilization to about 57%, and the logic outside the SRAMs is placed at a target density of 0.5 with one free site either side of every cell, because a density of 0.6 did not route.
 
 Top
 ~~~
 
 Across the die: a 10 um west margin, the west pair of clusters, a 6 um gap, the 72 um spine, a 6 um gap and the east pair. Up the die: two clusters and the 12 um channel between them. With the cluster outline above the die is 362.02 x 248.94 um (1.45:1). The north-west copy is placed as drawn (R0), the north-east mirrored about the vertical axis (MY), the south-west about the horizontal axis (MX) and the south-east turned (R180), so that every copy's pins face the spine near the die's horizontal centre line.
 
-The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins (476 with the clocks, resets and test pins) lie on the west edge within 30 um of the west channel. Their wires run along the west margin and through the west channel to the spine. Soft placement blockages keep logic out of both, and global placement leaves the pins out of its wire length, because their pull drew the AXI logic into the margin and the channel, whose wires then overflowed over the west partitions. Port buffers and repeaters may stand there. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard: 35 bumps with 156 M9 source points over their pads.
+The two store SRAMs (20.33 x 166.6 um) stand back to back in the spine centre with their pins facing out to a logic strip on each side. The AXI4 and APB pins (476 with the clocks, resets and test pins) lie on the west edge within 30 um of the west channel. Their wires run along the west margin and through the west channel to the spine. Soft placement blockages keep logic out of both, and global placement leaves the pins out of its wire length, because their pull drew the AXI logic into the margin and the channel, whose wires then overflowed over the west partitions. Port buffers and repeaters may stand there. ``cam_in_*`` pins lie on the north edge and ``cam_out_*`` on the south edge, inside the spine, so that the two through-bus stages sit near the edges. The top routes signals on M1 to M7 and carries M7, M8 and M9 straps, joined to the partitions' M6 pins. Bumps stand on a 50 um grid, VDD and VSS in a checkerboard. The M8 and M9 straps are 1.6 um wide and alternate VSS and VDD every 3.125 um, a period that divides the bump pitch, so that each 16 um pad covers two or three straps of its own net in each direction. Over the partitions M7 straps of 0.544 um stand every 2.7 um and land on the partitions' M6 pins. The IR check feeds each rail at the crossings of its own M8 and M9 straps that lie wholly under a pad: 35 bumps with 68 VDD and 72 VSS source points. With a pair of straps every 25 um and points along one strap a pad, the first grid dropped 4.69% on VDD, because each bump fed a thin mesh through one crossing.
 
 Budgets
 -------

@@ -37,6 +37,9 @@ Each check that the project writes was run once on a bad input and gave its fail
    * - ``flow/check_floorplan.tcl``
      - the microcode SRAM turned to R0 in a copy of ``place.odb``
      - exit 1: pins facing west, not into the core; the SRAM within 5 um of its neighbour's pin edge; 3,607 cells in a macro halo
+   * - ``flow/check_floorplan.tcl``, plain flops
+     - the level's list of plain flops emptied, on the cluster placement of the frozen RTL
+     - exit 1: ``flop u_local_mem.g_wide\[1\].u_sram.out_of_reset$_DFF_P_ is not a scan flop``
    * - ``flow/common/ci_checks.tcl``
      - an SDC copy naming ``get_ports scan_enable``
      - exit 1: ``get_ports scan_enable`` matches nothing, and unconstrained endpoints
@@ -46,7 +49,7 @@ Figures from the passing runs (placed netlists of commit 880721f): four-state re
 Final netlists
 --------------
 
-On the final layouts of both levels (``runs/backend_second.rst``), run one at a time on 4 threads at most:
+On the final layouts of both levels on the frozen RTL (``runs/backend_third.rst``), run one at a time on 4 threads at most, except that the power check ran beside the others:
 
 .. list-table::
    :header-rows: 1
@@ -59,23 +62,23 @@ On the final layouts of both levels (``runs/backend_second.rst``), run one at a 
      - 13 of 13 control outputs known over 300 cycles on the RTL, synthesized and final netlists
    * - ``make check-gating GATING_STAGE=final``
      - PASS
-     - 96.8% of 12,780 flops behind clock gates (cluster 96.9%, top 96.6%), no SLVT cell
+     - 96.8% of 12,784 flops behind clock gates, no SLVT cell among 138,862
    * - ``make check-util``
      - PASS
-     - cluster 57.2% of its core (37.1% outside the SRAMs), top 80.6% with the partitions and SRAMs (13.5% cell density outside them)
+     - cluster 57.1% of its core (37.0% outside the SRAMs), top 80.7% with the partitions and SRAMs (13.9% cell density outside them)
    * - ``make check-clock``
      - PASS
-     - cluster insertion 282.1 to 416.6 ps (slow) and 152.5 to 218.7 ps (fast), setup skew 232.1 and 135.2 ps with the uncertainty; top insertion 272.2 to 785.6 ps (slow) and 166.8 to 440.1 ps (fast), where the earliest sinks are the clusters' clock pins
+     - cluster insertion 278.7 to 397.2 ps (slow) and 150.3 to 210.3 ps (fast), setup skew 232.7 and 134.6 ps with the uncertainty; top insertion 253.8 to 802.7 ps (slow) and 153.5 to 471.8 ps (fast), where the earliest sinks are the clusters' clock pins
    * - ``make check-scan``
      - PASS
-     - 9 top chains, 12,777 flops, longest 1,591, and the cluster's 8 chains (longest 318) flushed; none of the 30 SRAMs enabled or changed
+     - 9 top chains, 12,776 scan flops, longest 1,590, flushed; none of the 30 SRAMs enabled or changed. The five reset flops that stay off the chains (one a level) are not scanned
    * - ``make check-power POWER_STAGE=final``
      - PASS
-     - standard cells at TT 2.305 mW idle, 4.781 mW with one cluster and 16.799 mW at full load, so idle is 13.7% (at most 15%) and one cluster 28.5% (at most 38%); SRAMs from Liberty 3.867, 6.295 and 16.487 mW, and from the specified access power 0, 2.745 and 14.301 mW (an estimate on the typical-only model); 99.8% of pins annotated; the full-load run scores at 39.28 cycles, as the model does. The clock tree takes 1.944 of the 2.305 mW at idle, so idle rose from 9.8% on the synthesized netlists
+     - standard cells at TT 2.258 mW idle, 4.695 mW with one cluster and 16.639 mW at full load, so idle is 13.6% (at most 15%) and one cluster 28.2% (at most 38%); SRAMs from Liberty 3.867, 6.295 and 16.487 mW, and from the specified access power 0, 2.745 and 14.301 mW (an estimate on the typical-only model); 99.8% of pins annotated; the clock tree takes 1.894 of the 2.258 mW at idle
    * - ``make check-flat``
      - FAIL
-     - slow func: setup -72.0 ps (TNS -438.2 ps), hold +18.8 ps; slow shift: setup -694.4 ps, hold +47.9 ps; fast func: setup +173.4 ps, hold -7.3 ps; fast shift: setup -398.7 ps, hold +3.6 ps
+     - slow func: setup -18.5 ps (TNS -67.8 ps), hold +16.7 ps; slow shift: setup +1,072.7 ps, hold +9.0 ps; fast func: setup +180.8 ps, hold -17.1 ps; fast shift: setup +1,165.8 ps, hold -22.4 ps
 
-The clock report sets no bound of its own, so its PASS says only that every level and corner gave parsed figures. Its top figures compare the clusters' clock pins, which the tree reaches early because each cluster adds 282 to 417 ps inside, with the top's own flops; the skew across the boundary is what flat timing measures.
+The clock report sets no bound of its own, so its PASS says only that every level and corner gave parsed figures. Its top figures compare the clusters' clock pins, which the tree reaches early because each cluster adds 279 to 397 ps inside, with the top's own flops; the skew across the boundary is what flat timing measures.
 
-Flat timing first ran with the port budgets counted from the clock source, because the script read the SDC without marking the tree as built; every port path then carried the whole insertion delay (slow func setup -698.9 ps, hold -615.4 ps). The script now marks the tree as built for final netlists, as the flow does. Its remaining misses are those of the top's own sign-off run (the clock-gate enable, the reset-to-output path in shift mode and the fast-corner hold), read across both levels; the worst register-to-register path into a cluster meets setup by 6.7 ps. The clusters' SPEF is the one extraction that sign-off writes for both corners of ASAP7.
+Flat timing first ran with the port budgets counted from the clock source, because the script read the SDC without marking the tree as built; every port path then carried the whole insertion delay (slow func setup -698.9 ps, hold -615.4 ps). The script now marks the tree as built for final netlists, as the flow does. On the frozen design its setup misses are output paths (``u_core_regs.inject_check[0]`` to ``scan_out[4]`` at -18.5 ps, ``scan_out[5]``, ``s_axi_bvalid`` and ``s_axi_wready``), which the top's own sign-off run meets by 0.2 ps or more; the difference is not yet traced. Its hold misses are the top's own (``u_thru_pipe.stage1_data[150]`` to ``u_core_regs.flags_pulse[0]`` scan input, and ``cam_in_valid`` to ``u_thru_pipe.stage1_valid``), read across both levels. The clusters' SPEF is the one extraction that sign-off writes for both corners of ASAP7.

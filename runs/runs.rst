@@ -124,6 +124,60 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - 0
      - 80.6%
      - ``backend_second.rst``
+   * - cluster, frozen RTL
+     - sign-off
+     - +2.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 56.6%
+     - ``backend_third.rst``
+   * - cluster, frozen RTL, leaf buffers at their sinks
+     - sign-off (PASS)
+     - +10.1 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 57.1%
+     - ``backend_third.rst``
+   * - top, frozen RTL, repeaters on long clock wires, hold margin 35 ps
+     - global route (stopped, RSZ-0060)
+     - -43.2 (clock tree)
+     - -127.5
+     - -16.7 (clock tree)
+     - -
+     - -
+     - 80.4%
+     - ``backend_third.rst``
+   * - top, leaves at their sinks and spread leaves split
+     - global route (trial)
+     - -111.9
+     - -269.1
+     - -29.6
+     - 0
+     - -
+     - 80.4%
+     - ``backend_third.rst``
+   * - top, leaves at their sinks, hold on placement estimates only
+     - global route (stopped)
+     - -63.0
+     - -574.3
+     - -45.4
+     - 0
+     - -
+     - 80.4%
+     - ``backend_third.rst``
+   * - top, frozen RTL, hold repaired again on global-route parasitics
+     - sign-off
+     - +0.2 (sign-off)
+     - 0
+     - -14.0 (sign-off)
+     - 0
+     - 0
+     - 80.7%
+     - ``backend_third.rst``
    * - bench on RTL, first full set
      - bench
      - -

@@ -4,27 +4,27 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Status: not signed off.** Both levels have been carried through scan, clock tree, routing, fill and GDS, and `signoff run` has judged each in full, in both modes. `pcc_cluster` is OPEN: 26 checks pass, and gate-level simulation and clock-pin slew are open. `pcc_top` failed its run on four checks (`slack`, `electrical`, `clocks`, `ir`), which are now listed as open; 24 checks pass, and `levels` stays open while the cluster is open. Every miss is listed in `signoff/pending` with its figure and is the next work. The figures below come from runs of the flow and configurations as committed with them (the commit that adds `runs/signoff.csv`; the RTL has not changed since commit d3a9cec), recorded in `runs/`.
+**Status: not signed off.** `pcc_cluster` signs off: `signoff run` reads SIGNOFF PASS with 27 checks on the frozen RTL. `pcc_top` reads SIGNOFF OPEN: 27 checks pass, `levels`, `ir`, DRC and LVS among them, and `slack` (hold), `clocks` and `electrical` are open. Every miss is listed in `signoff/pending` with its figure. The figures below come from runs of the flow and configurations as committed with them (the commit that last changes `runs/signoff.csv`), recorded in `runs/`.
 
-RTL freeze is not declared yet. The gate-level run of the final netlist found one RTL change that the freeze must wait for (SRAM enables are not held off while the core reset is asserted after a scan shift, below). The partition and die outlines that the freeze keeps are stated in the specification.
+**RTL freeze: commit b9a0649.** The gate-level `resets` run of the second routed cluster called for one last RTL change (the SRAM wrappers now hold chip enable off in the edge after a reset, and the per-cluster reset register stays off the scan chains), which that commit makes. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. At 54% utilization the partition outline is 133.06 x 117.72 um and the die 362.02 x 248.94 um (1.45:1), as the specification states.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +6.7 ps, hold +4.6 ps in both modes at both corners (sign-off, extracted); top: setup -71.9 ps on 3 clock-gate enable paths, hold -10.3 ps on 21 endpoints at the fast corner, and a reset-to-output path 694 ps short in shift mode | `signoff run`, `runs/backend_second.rst` |
-| routing | no overflow, DRC and LVS clean | cluster: 0 violations after 7 passes, DRC (36 of 168 windows) and LVS clean; top: no overflow, 0 violations after 7 passes, LVS clean; DRC clean on 185 of 925 windows (the 120,551 markers of the 19 rules that stock blocks also break are not judged) | `signoff run` |
-| static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.175% (VDD) and 0.172% (VSS); top 4.69% (VDD) and 3.26% (VSS) with all four clusters' power, over its limit | `signoff run` ir |
+| core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +10.1 ps, hold +3.7 ps in both modes at every corner (sign-off, extracted); top: setup met in both modes, hold -14.0 ps on 10 endpoints at the fast corner and -1.3 ps on one at TT | `signoff run`, `runs/backend_third.rst` |
+| routing | no overflow, DRC and LVS clean | cluster: 0 violations after 5 passes, DRC (36 of 168 windows, 21,095 markers in 13 rules that stock blocks also break not judged) and LVS clean; top: no overflow, 0 violations after 7 passes, LVS clean, DRC clean on 185 of 925 windows (312,795 markers in 17 rules that stock blocks also break not judged) | `signoff run` |
+| static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.121% (VDD) and 0.175% (VSS); top 1.03% (VDD) and 1.04% (VSS) with each cluster at its own 25.03 mW, so about 1.2% through both levels (3% allowed) | `signoff run` ir |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
 | parameter reload | reported | 671 cycles for a 512-word fan-out | bench run `test=flags` |
-| cells per cluster | 24,000 planned, at most 48,000 | 24,490 by sign-off's count, buffers and ties aside (24,497 by the flow's), FMA_UNITS = 2 | synthesis, sign-off `size` |
-| top's own cells | 14,000 planned (restated 9,200), at most 28,000 | 9,142 by sign-off's count, buffers and ties aside (9,148 by the flow's) | synthesis, sign-off `size` |
-| power at full load | reported | cluster 25.13 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 114 mW with each cluster at its own figure | `signoff run` power |
-| flops behind clock gates | at least 90% | 96.8% of 12,780 flops in the chip (cluster 96.9%, top 96.6%) on the final netlists | `make check-gating` |
+| cells per cluster | about 24,000; sign-off plans 48,000 and allows 72,000 | 24,575 by sign-off's count, buffers and ties aside (24,582 by the flow's), FMA_UNITS = 2 | synthesis, sign-off `size` |
+| top's own cells | about 14,000 (restated 9,200); sign-off plans 28,000 and allows 42,000 | 9,019 by sign-off's count, buffers and ties aside (9,025 by the flow's) | synthesis, sign-off `size` |
+| power at full load | reported | cluster 25.03 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 113.68 mW with each cluster at its own figure | `signoff run` power |
+| flops behind clock gates | at least 90% | 96.8% of 12,784 flops in the chip on the final netlists | `make check-gating` |
 | SLVT share | at most 28% | 0% on the final netlists | `make check-gating` |
-| idle and one-cluster power | at most 15% and 38% of full load | 13.7% and 28.5% on the final netlists at TT (standard cells 2.31, 4.78 and 16.80 mW; SRAMs reported beside, an estimate on the typical-only SRAM model); idle is 9.8% on synthesized netlists, and the clock tree takes 1.94 of the 2.31 mW at idle | `make check-power POWER_STAGE=final` |
+| idle and one-cluster power | at most 15% and 38% of full load | 13.6% and 28.2% on the final netlists at TT (standard cells 2.26, 4.70 and 16.64 mW; SRAMs reported beside, an estimate on the typical-only SRAM model); the clock tree takes 1.89 of the 2.26 mW at idle | `make check-power POWER_STAGE=final` |
 | control outputs known after reset | no X | 13 of 13 known over 300 cycles on the RTL, synthesized and final netlists | `make check-xprop` |
-| scan chains | 8 per cluster, 9 at the top | 9 top chains (longest 1,591 flops) and the 8 of the cluster flushed through the final netlists, no SRAM enabled or changed | `make check-scan` |
+| scan chains | 8 per cluster, 9 at the top | 9 top chains (12,776 scan flops, longest 1,590) flushed through the final netlists of both levels, none of the 30 SRAMs enabled or changed; the cluster's 8 chains hold at most 318 flops | `make check-scan` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI | `signoff run --only`, `.ci/run` |
 
 ## Layout of the repository
@@ -62,21 +62,18 @@ A full build takes about three hours on 8 threads: the cluster's detailed route 
 
 Closed:
 
-- specification, interface and design review record; the reference model and its generated cases; the full RTL of both levels; the bench (all eleven runs pass on RTL), with coverage and mutant bars met at both levels, in CI too;
-- constraints for both modes at both levels; the flow from synthesis to GDS at both levels, with scan stitched by location (8 chains per cluster of at most 318 flops; 8 `clk` chains through the four clusters and a top segment, and one `pclk` chain at the top), clock trees, routing, threshold-swap repair on the extracted block, fill and GDS, and the cluster's timing views written one corner a session from an SDC without a driving cell;
-- `pcc_cluster`: sign-off OPEN, 26 checks passed and the two below open. Setup +6.7 ps and hold +4.6 ps in both modes at every corner, 0 routing violations, DRC and LVS clean, static drop 0.175%, 25.13 mW at full load;
-- the top's global route: no overflow, where the first pass had 19,929, after the west margin widened to 10 um and logic was kept out of it and the west channel;
-- the project's own checks on the final netlists: the four-state reset run, the gating and SLVT share, utilization, the clock report, the scan flush and the power ratios (idle 13.7%, one cluster 28.5% of full load) pass (`runs/own_checks.rst`).
+- specification, interface and design review record; the reference model and its generated cases; the full RTL of both levels, frozen at commit b9a0649; the bench (all eleven runs pass on RTL), with coverage and mutant bars met at both levels, in CI too;
+- constraints for both modes at both levels; the flow from synthesis to GDS at both levels, with scan stitched by location (8 chains per cluster of at most 318 flops; 8 `clk` chains through the four clusters and a top segment, and one `pclk` chain at the top), clock trees with leaf buffers placed at their sinks, routing, threshold-swap repair on the extracted block, fill and GDS, and the cluster's timing views written one corner a session from an SDC without a driving cell;
+- `pcc_cluster`: SIGNOFF PASS, 27 checks, among them the gate-level `resets` run after a scan shift, clock-pin slew (38.6 ps at TT), static drop 0.121% and 0.175%, DRC and LVS;
+- the top's power grid: static drop 1.03% on VDD and 1.04% on VSS at full load (was 4.69% and 3.26%), with M8 and M9 straps every 3.125 um so that each pad feeds two or three straps of its own net;
+- the top's setup in both modes (the clock-gate enable and the shift-mode reset-to-output misses of the first pass are gone), and its routing: no overflow, 0 violations, DRC and LVS clean;
+- the project's own checks on the final netlists: the four-state reset run, the gating and SLVT share, utilization, the clock report, the scan flush and the power ratios, with idle at 13.6% and one cluster at 28.2% of full load (`runs/own_checks.rst`).
 
 Open (the sign-off and own-check misses stand in `signoff/pending` with their figures):
 
-- `pcc_cluster` `gatesim`: the final netlist fails `test=resets` after a scan shift, which changes a byte of a cluster's parameter SRAM. The likely fix is in the SRAM wrappers (enable held off during reset), an RTL change that RTL freeze waits for;
-- `pcc_cluster` `clocks`: 17 clock pins reach 71.3 ps of slew at the typical corner (at most 60);
-- `pcc_top` `slack`: setup -71.9 ps on the enable of one clock gate (17 levels of logic, against a gate clocked about 270 ps before its launching flops), hold -10.3 ps on 21 endpoints at the fast corner, and in shift mode a 694 ps miss from `rst_n` through reset gating to `s_axi_arready` and five other AXI outputs;
-- `pcc_top` `electrical`: 21 pins up to 287.9 ps of slew (at most 250);
-- `pcc_top` `clocks`: 31 clock pins up to 114.3 ps of slew at the typical corner (at most 60);
-- `pcc_top` `ir`: 4.69% on VDD and 3.26% on VSS at full load (at most 2.0%), worst at the clusters' supply pins, now that each cluster carries its own 25.13 mW (finding D4); the straps over the partitions need widening or more bump points;
-- `pcc_top` `levels`: open while the cluster is open;
-- flat timing across both levels (`make check-flat`): the same misses as the top's run, setup -72.0 ps in func and -694.4 ps in shift mode at the slow corner, hold -7.3 ps at the fast corner;
-- RTL freeze, which waits for the SRAM enable change above; the outline it keeps is stated in the specification;
-- `make signoff` from a clean checkout has not been run end to end; the results above were built stage by stage (`runs/backend_second.rst`).
+- `pcc_top` `slack`: hold -14.0 ps on 10 endpoints at the fast corner and -1.3 ps on one at TT, in both modes; the capture registers sit on spine clock leaves spread over up to 60 x 33 um, whose routed wire the repairs before detailed routing did not see;
+- `pcc_top` `clocks`: clock-pin slew 133.1 ps at TT on 8 pins (at most 60) and port-register skew 130.5 ps at SS on 17 registers (at most 62.5), both on one spread leaf (`clknet_3_5__leaf_clk_regs`);
+- `pcc_top` `electrical`: 11 pins over the 250 ps slew limit at SS, worst 390.9 ps on a store read-data flop that drives an inverter across the store SRAMs; nothing repairs slew after detailed routing;
+- flat timing across both levels (`make check-flat`): slow func setup -18.5 ps on output ports that the top's own run meets (not yet traced), and hold -17.1 ps (fast func) and -22.4 ps (fast shift), the top's hold misses read across both levels;
+- `make signoff` from a clean checkout has not been run end to end; the results above were built stage by stage (`runs/backend_third.rst`), and the top's detailed route ran in a second checkout with the committed route script and the same clock-tree database, and was copied in before the repair and final stages;
+- the surviving mutants that sign-off notes (two in `pcc_host_if` at the cluster, one in `pcc_apb_regs` at the top) pass the bars but have no test that kills them yet.
