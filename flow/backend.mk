@@ -10,14 +10,15 @@ TOP_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram7_2048x39.lef $(CLUSTER_BUILD)/abstract/pcc_cluster.lef
 CELL_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 
-.PHONY: cts-cluster route-cluster final-cluster abstract-routed-cluster cts-top route-top final-top
+.PHONY: cts-cluster route-cluster final-cluster abstract-routed-cluster cts-top route-top eco-top final-top
 
 cts-cluster: $(CLUSTER_BUILD)/cts.odb
 route-cluster: $(CLUSTER_BUILD)/final.odb
 final-cluster: $(CLUSTER_BUILD)/final.gds
 abstract-routed-cluster: $(CLUSTER_BUILD)/abstract/routed.stamp
 cts-top: $(TOP_BUILD)/cts.odb
-route-top: $(TOP_BUILD)/final.odb
+route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.gds
 
 # the layout is streamed with the platform's layer map from a technology
@@ -67,7 +68,7 @@ $(CLUSTER_BUILD)/abstract/routed.stamp: $(CLUSTER_BUILD)/final.odb flow/pcc_clus
 	@touch $@
 
 # top, on the routed cluster's views
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl flow/common/clock_leaves.tcl constraints/pcc_top.func.sdc \
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl flow/pcc_top/clock_spread.tcl flow/common/clock_leaves.tcl constraints/pcc_top.func.sdc \
     $(CLUSTER_BUILD)/abstract/routed.stamp
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/clock.tcl,$(TOP_BUILD)/cts.log)
 	@grep "FLW-00[26][01]" $(TOP_BUILD)/cts.log
@@ -76,12 +77,19 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/route.tcl,$(TOP_BUILD)/route.log)
 	@grep "FLW-0070" $(TOP_BUILD)/route.log
 
+# slew and hold repaired on the routed top's extracted parasitics, with the
+# changed nets routed again
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_extract.tcl,$(TOP_BUILD)/eco_extract.log)
+	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco.tcl,$(TOP_BUILD)/eco.log)
+	@grep "FLW-009[01]" $(TOP_BUILD)/eco.log
+
 # the last setup misses, repaired by threshold swaps on extracted parasitics
-$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/route.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
+$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/eco.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/repair.tcl,$(TOP_BUILD)/repair.log)
 	@grep "FLW-008[01]" $(TOP_BUILD)/repair.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/final.tcl,$(TOP_BUILD)/final.log)
 	@grep "FLW-0072" $(TOP_BUILD)/final.log
 

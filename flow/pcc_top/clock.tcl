@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # buffered.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -balance_levels -repair_clock_nets
-source flow/common/clock_leaves.tcl
+source flow/pcc_top/clock_spread.tcl
 
 # legal clock buffers first, so that the repairs see the final latencies
 detailed_placement

@@ -1,15 +1,109 @@
 source flow/pcc_top/setup.tcl
-read_db $build/$::env(ECO_SOURCE).odb
+read_db $build/route.odb
 design_settings
+set ::clock_tree_built 1
 read_sdc constraints/pcc_top.func.sdc
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
 
-# changes made here are kept in eco/ as scripts on the frozen database;
-# the frozen RTL and flow scripts stay as they are.
-foreach script [lsort [glob -nocomplain eco/pcc_top_*.tcl]] {
-  source $script
+# extraction drops the router's patches from the database, so the routed
+# top is extracted in a session of its own (eco_extract.tcl)
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_source.spef
+}
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 90 [format "eco: routed WNS %.1f ps, hold %.1f ps" $wns $hold]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before_drv.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $build/reports/eco_before_hold.rpt
+
+# cells and their pins before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_members {net} {
+  set members {}
+  foreach iterm [$net getITerms] {
+    lappend members [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $members]
+}
+set members_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set members_before [$net getName] [net_members $net]
+  }
 }
 
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# slew, setup and hold on the extracted parasitics; the margins cover the
+# difference between this session's timing and sign-off's
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 8 -setup_margin 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 check_placement
 global_connect
+
+# every net whose pins changed or whose cells moved is routed again
+set rerouted 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set fresh [expr {![dict exists $before $name]}]
+  if {!$fresh} {
+    lassign [dict get $before $name] master location
+    if {[$inst getLocation] eq $location && [[$inst getMaster] getName] eq $master} continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $members_before $name] && [dict get $members_before $name] eq [net_members $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 91 "eco: $moved cells new, moved or resized; $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+file delete $build/reports/eco_drc.rpt
+detailed_route -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1 \
+  -output_drc $build/reports/eco_drc.rpt
+check_antennas -report_file $build/reports/eco_antenna.rpt
 write_db $build/eco.odb

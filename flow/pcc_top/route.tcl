@@ -33,8 +33,12 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 
 # the placement estimates missed up to 57 ps of wire on spread clock leaves,
-# so hold is repaired once more on the routed estimates, then routed again
+# so hold is repaired once more on the routed estimates, then routed again.
+# the hold buffers above load their drivers after the first slew repair (an
+# SDFHx1 output with one across the store SRAMs reached 390 ps once routed),
+# so slew is repaired again first.
 estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
