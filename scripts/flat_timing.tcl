@@ -32,6 +32,22 @@ proc spef_of {level corner} {
     build/flow/$level/final_$corner.spef build/flow/$level/$corner.spef]]
 }
 
+# the register of the top level nearest its clock's mean arrival, the
+# clusters' registers and the SRAMs left out
+proc top_reference_pin {clock} {
+  set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_2048x39}
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $macros] $clock] {
+    if {[regexp {^u_cluster[0-9]/} [sta::get_full_name $pin]]} continue
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    lappend arrivals [list $pin [lindex [dict get $rising $clock] 1]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 1}]] / [llength $arrivals]}]
+  set ranked [lmap arrival $arrivals {list [expr {abs([lindex $arrival 1] - $mean)}] [lindex $arrival 0]}]
+  return [lindex [lsort -real -index 0 $ranked] 0 1]
+}
+
 # One corner and mode. Each corner is read in a session of its own,
 # because several corners in one session mix their clock latencies.
 if {[info exists ::env(FLAT_CORNER)]} {
@@ -58,9 +74,7 @@ if {[info exists ::env(FLAT_CORNER)]} {
   if {$netlist_stage ne "synth"} {
     set ::clock_tree_built 1
   }
-  read_sdc constraints/pcc_top.$mode.sdc
-  set_propagated_clock [all_clocks]
-
+  set sdc constraints/pcc_top.$mode.sdc
   set annotated 0
   if {$netlist_stage ne "synth"} {
     read_spef [spef_of pcc_top $corner]
@@ -68,7 +82,33 @@ if {[info exists ::env(FLAT_CORNER)]} {
       read_spef -path $instance [spef_of pcc_cluster $corner]
     }
     set annotated 1
+
+    # port budgets count from the top level's own registers, as in the
+    # top's sign-off, where each cluster is one clock pin of its timing view
+    # and the SRAMs are macros. over the whole chip the clusters' registers
+    # pulled the reference 18 ps earlier at the slow corner, and every
+    # output budget with it.
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set clocks_only [string range $text 0 [string first "set core \[at_mean_arrival" $text]-1]
+    set handle [open $work/${corner}_$mode.clocks.sdc w]
+    puts $handle $clocks_only
+    close $handle
+    read_sdc $work/${corner}_$mode.clocks.sdc
+    set_propagated_clock [all_clocks]
+    foreach clock {clk pclk} {
+      set ::flat_reference($clock) [top_reference_pin $clock]
+      puts "port budgets of $clock from [sta::get_full_name $::flat_reference($clock)]"
+      set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \$::flat_reference($clock)\]"] $text]
+    }
+    set sdc $work/${corner}_$mode.sdc
+    set handle [open $sdc w]
+    puts $handle $text
+    close $handle
   }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 
   report_checks -path_delay max -group_path_count 5 -digits 1 > $work/${corner}_$mode.setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $work/${corner}_$mode.hold.rpt
