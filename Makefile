@@ -5,7 +5,7 @@ include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: cases model-check bench mutants early signoff
+.PHONY: cases model-check bench mutants proof early signoff
 
 # model and generated test cases
 cases:
@@ -22,6 +22,11 @@ bench:
 mutants:
 	signoff run signoff/pcc_cluster.toml --only coverage,mutants --out $(SIGNOFF_OUT)/mutants_cluster
 	signoff run signoff/pcc_top.toml --only coverage,mutants --out $(SIGNOFF_OUT)/mutants_top
+
+# the host request queue never holds four entries (the cluster's one
+# surviving mutant); the overrun task must fail
+proof:
+	sby -f -d build/formal/host_queue tb/formal/host_queue.sby prove
 
 # constraints and taps on the placed databases
 early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb

@@ -321,7 +321,7 @@ Every input except ``rst_n`` is registered at the cluster boundary and every out
 Host port protocol
 ~~~~~~~~~~~~~~~~~~
 
-The sender holds four credits after reset. Each ``host_req`` spends one and each ``host_gnt`` pulse returns one, so the sender can issue one access per cycle and the cluster's four-entry request queue never overflows. The cluster takes one access from its queue per cycle, or one per two cycles for a read-modify-write. Each access gives exactly one response, in order. Nothing fixes the latency from request to response.
+The sender holds four credits after reset. Each ``host_req`` spends one and each ``host_gnt`` pulse returns one, so the sender can issue an access in any cycle in which it holds a credit, and the cluster's four-entry request queue never overflows. The queue never holds more than three entries, even for a sender that spends a returned credit in the cycle of its grant (``make proof``), so its fourth entry is never written. The cluster takes one access from its queue per cycle, or one per two cycles for a read-modify-write. Each access gives exactly one response, in order. Nothing fixes the latency from request to response.
 
 Host address map (``host_addr[12:9]`` is the page, ``host_addr[8:0]`` the 64-bit word):
 
@@ -359,9 +359,9 @@ An access is refused, with ``host_err`` and no effect, when:
 - it is a microcode write whose strobes are not all 1, or whose ``host_last`` differs from ``host_addr[0]``;
 - it is a microcode high-half write with no low half of the same word staged.
 
-A microcode low-half write is staged in the cluster and answered without error; the next microcode high-half write to the same word writes all 128 bits. Any other microcode write, or a refused one, drops the staged half. Accesses to other spaces between the two halves leave the staged half in place. A microcode read returns the addressed half.
+A microcode low-half write is staged in the cluster and answered without error; the next microcode high-half write to the same word writes all 128 bits and uses up the staged half, so a second high half is refused. Any other microcode write, or a refused one, drops the staged half. Accesses to other spaces between the two halves, and microcode reads, leave the staged half in place, and a reset drops it. A microcode read returns the addressed half.
 
-A write with some strobes 0 to a 64-bit space, or with some of strobes 3:0 at 0 to a result buffer, is a read-modify-write, two macro cycles long; the bytes with strobe 0 keep their value. A write with every strobe 0 changes nothing and is answered without error.
+A write with some strobes 0 to a 64-bit space, or with some of strobes 3:0 at 0 to a result buffer, is a read-modify-write, two macro cycles long; the bytes with strobe 0 keep their value. A write with every strobe 0 changes nothing and is answered without error, except in the microcode space, where it is refused as above.
 
 The host and the cluster never meet on one macro: the host reaches a space only while the host owns it, and the cluster only while the cluster owns it.
 

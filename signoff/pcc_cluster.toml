@@ -61,3 +61,9 @@ reason = "scan flops are swapped in before placement and chains are stitched by 
 what = "unread_input"
 names = ["ctl_flag_clr[0]", "ctl_flag_clr[1]", "ctl_flag_clr[2]", "ctl_flag_clr[3]", "ctl_flag_clr[4]"]
 reason = "clear bits 4:0 address the owner flags, which only the cluster clears"
+
+# the cluster's own host port under the credit protocol, with no top around it
+[[extra_bench]]
+top = "pcc_cluster_port_tb"
+files = ["tb/pcc_tb_pkg.sv", "tb/pcc_cluster_port_tb.sv"]
+plusargs = ["+test=host_port"]
