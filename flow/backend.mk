@@ -77,19 +77,20 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/route.tcl,$(TOP_BUILD)/route.log)
 	@grep "FLW-0070" $(TOP_BUILD)/route.log
 
-# slew and hold repaired on the routed top's extracted parasitics, with the
-# changed nets routed again
+# slew, setup and hold repaired on the routed top's extracted parasitics,
+# with the changed nets routed again. not yet part of the chain: its
+# detailed route stopped on a pin without access point (DRT-1231).
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_extract.tcl,$(TOP_BUILD)/eco_extract.log)
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco.tcl,$(TOP_BUILD)/eco.log)
 	@grep "FLW-009[01]" $(TOP_BUILD)/eco.log
 
 # the last setup misses, repaired by threshold swaps on extracted parasitics
-$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/eco.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
+$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/route.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/repair.tcl,$(TOP_BUILD)/repair.log)
 	@grep "FLW-008[01]" $(TOP_BUILD)/repair.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/final.tcl,$(TOP_BUILD)/final.log)
 	@grep "FLW-0072" $(TOP_BUILD)/final.log
 

@@ -1,5 +1,5 @@
 source flow/pcc_top/setup.tcl
-read_db $build/eco.odb
+read_db $build/route.odb
 design_settings
 set ::clock_tree_built 1
 read_sdc constraints/pcc_top.func.sdc
