@@ -38,4 +38,4 @@ early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb
 signoff: final-cluster abstract-routed-cluster final-top
 	signoff run signoff/pcc_cluster.toml
 	signoff run signoff/pcc_top.toml
-	$(MAKE) -k check-own
+	$(MAKE) -k check-own XCHECK_VIEWS="rtl synth final"

@@ -82,3 +82,40 @@ On the final layouts of both levels on the frozen RTL (``runs/backend_third.rst`
 The clock report sets no bound of its own, so its PASS says only that every level and corner gave parsed figures. Its top figures compare the clusters' clock pins, which the tree reaches early because each cluster adds 279 to 397 ps inside, with the top's own flops; the skew across the boundary is what flat timing measures.
 
 Flat timing first ran with the port budgets counted from the clock source, because the script read the SDC without marking the tree as built; every port path then carried the whole insertion delay (slow func setup -698.9 ps, hold -615.4 ps). The script now marks the tree as built for final netlists, as the flow does. On the frozen design its setup misses are output paths (``u_core_regs.inject_check[0]`` to ``scan_out[4]`` at -18.5 ps, ``scan_out[5]``, ``s_axi_bvalid`` and ``s_axi_wready``), which the top's own sign-off run meets by 0.2 ps or more; the difference is not yet traced. Its hold misses are the top's own (``u_thru_pipe.stage1_data[150]`` to ``u_core_regs.flags_pulse[0]`` scan input, and ``cam_in_valid`` to ``u_thru_pipe.stage1_valid``), read across both levels. The clusters' SPEF is the one extraction that sign-off writes for both corners of ASAP7.
+
+Clean build
+-----------
+
+``make signoff`` ran the own checks on the clean build of ``runs/backend_fourth.rst`` (commit 08cd9f2). The four-state run covered the RTL and synthesized netlists only, because the target did not name the final view; ``make check-xprop XCHECK_VIEWS=final`` then ran on the same build, and ``make signoff`` now names all three views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - ``make check-xprop`` (rtl, synth, then final)
+     - PASS
+     - 13 of 13 control outputs known over 300 cycles on each view
+   * - ``make check-gating``
+     - PASS
+     - 96.8% of 12,784 flops behind clock gates, no SLVT cell among 138,954
+   * - ``make check-util``
+     - PASS
+     - cluster 57.1% (37.0% outside the SRAMs), top 80.7% (13.9% cell density outside the partitions and SRAMs)
+   * - ``make check-clock``
+     - PASS
+     - cluster insertion 278.7 to 397.2 ps (slow) and 150.3 to 210.3 ps (fast); top 284.7 to 781.1 ps (slow) and 160.3 to 440.4 ps (fast)
+   * - ``make check-scan``
+     - PASS
+     - 9 top chains, 12,776 scan flops, longest 1,590, flushed; none of the 30 SRAMs enabled or changed
+   * - ``make check-power``
+     - PASS
+     - standard cells at TT 2.267 mW idle, 4.704 mW with one cluster and 16.651 mW at full load: idle 13.6%, one cluster 28.3%; SRAMs from Liberty 3.867, 6.295 and 16.487 mW (an estimate on the typical-only model)
+   * - ``make check-flat``
+     - FAIL
+     - slow func: setup -9.1 ps on one endpoint, hold +12.7 ps; slow shift: +1,072.6 ps, +64.4 ps; fast func: setup +198.6 ps, hold -3.5 ps; fast shift: +1,165.7 ps, +22.7 ps
+
+Flat timing now takes its port budgets from the register of the top level nearest the mean arrival of the top's own registers, leaving out the clusters' registers and the SRAMs, as the top's sign-off does with its timing views (``u_fanout.buffer[3][41]`` at SS here). Over the whole chip the mean had been 18 ps earlier, and that alone made the earlier output-port misses. The one setup miss left is ``scan_in[6]`` to the first scan flop of cluster 0 (``u_host_if.queue[0][31]``) in the functional mode, which the top's run on the cluster's timing view meets. On the frozen top the same kind of path read +29.2 ps at the top and -17.0 ps flat; the cluster's scan input there saw 155 ps of slew from a long top wire, which the view's arcs underrate. The hold misses are the top's own (``u_axi_slave.w_data[113]`` to ``u_fanout.buffer[1][31]``), read across both levels.
+
+``make check-flat`` was seen to fail on a bad input before (no routed data). The run also showed that ``clock_report.tcl`` and ``flat_timing.tcl`` wrote their sessions' error output to a file named ``&1`` in the working folder (a shell redirection in Tcl's ``exec``); both now send it to the session's log.

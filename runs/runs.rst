@@ -196,6 +196,87 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - -
      - ``mutants_first.rst``
+   * - top, registers moved and leaves fed, cluster leaves included
+     - global route (trial)
+     - -45.0
+     - -136.4
+     - -17.4
+     - 0
+     - -
+     - 80.4%
+     - ``backend_fourth.rst``
+   * - top, cluster leaves left out, slew before the last hold repair
+     - global route (trial)
+     - -32.5
+     - -94.4
+     - -49.8
+     - 0
+     - -
+     - 80.4%
+     - ``backend_fourth.rst``
+   * - top, every parent of leaves centred
+     - global route (trial)
+     - -46.5
+     - -170.6
+     - -0.2
+     - 0
+     - -
+     - 80.4%
+     - ``backend_fourth.rst``
+   * - top, first buffer after a gate centred, far leaves fed (the flow)
+     - global route (trial)
+     - -36.4
+     - -78.8
+     - -5.1
+     - 0
+     - -
+     - 80.4%
+     - ``backend_fourth.rst``
+   * - top ECO on the frozen top's routed database
+     - repair (trial)
+     - +1.1 (flow)
+     - 0
+     - +2.4 (flow)
+     - -
+     - 0
+     - -
+     - ``backend_fourth.rst``
+   * - clean build, cluster
+     - sign-off
+     - +10.1 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0
+     - 57.1%
+     - ``backend_fourth.rst``
+   * - clean build, top
+     - sign-off
+     - +7.0 (sign-off)
+     - 0
+     - -5.8 (sign-off)
+     - 0
+     - 0
+     - 80.7%
+     - ``backend_fourth.rst``
+   * - clean build, top ECO stage
+     - detailed route (stopped, DRT-1231)
+     - -54.3 before
+     - -
+     - -7.7 before
+     - -
+     - -
+     - -
+     - ``backend_fourth.rst``
+   * - mutants, survivors answered
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants_second.rst``
 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 

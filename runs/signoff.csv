@@ -23,17 +23,17 @@ pcc_top,bench_power_from_ns,21675
 pcc_top,bench_power_to_ns,73397
 pcc_top,bench_reload_cycles,671
 pcc_top,bench_score_cycles,39.28
-pcc_top,cell_area_um2,2627.04
+pcc_top,cell_area_um2,2640.53
 pcc_top,core_area_um2,89515.1
 pcc_top,die_area_um2,90120.3
 pcc_top,excepted_endpoints,866
 pcc_top,exceptions,16
-pcc_top,hold_slack_ns,-0.014031
+pcc_top,hold_slack_ns,-0.00578
 pcc_top,max_delays_ns,5.25
 pcc_top,period_ns,1.25
 pcc_top,power_mw,113.679
 pcc_top,score_cycles_per_fma_pair,39.28
-pcc_top,setup_slack_ns,0.000186
+pcc_top,setup_slack_ns,0.007035
 pcc_top,synth_cells,9829
 pcc_top,timed_endpoints,12408
-pcc_top,wire_length_um,319641
+pcc_top,wire_length_um,319463

@@ -111,7 +111,7 @@ foreach level {pcc_cluster pcc_top} {
   foreach corner {slow fast} {
     set log $work/${level}_$corner.log
     catch {exec env CLOCK_LEVEL=$level CLOCK_CORNER=$corner openroad -no_init -no_splash -threads 1 \
-      -exit [info script] > $log 2>&1}
+      -exit [info script] > $log 2>@1}
     set handle [open $log]
     set text [read $handle]
     close $handle

@@ -144,7 +144,7 @@ set figures {}
 foreach corner {slow fast} {
   foreach mode {func shift} {
     set log $work/${corner}_$mode.log
-    catch {exec env FLAT_CORNER=$corner FLAT_MODE=$mode sta -no_init -exit [info script] > $log 2>&1}
+    catch {exec env FLAT_CORNER=$corner FLAT_MODE=$mode sta -no_init -exit [info script] > $log 2>@1}
     set handle [open $log]
     set text [read $handle]
     close $handle

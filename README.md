@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Status: not signed off.** `pcc_cluster` signs off: `signoff run` reads SIGNOFF PASS with 27 checks on the frozen RTL. `pcc_top` reads SIGNOFF OPEN: 27 checks pass, `levels`, `ir`, DRC and LVS among them, and `slack` (hold), `clocks` and `electrical` are open. Every miss is listed in `signoff/pending` with its figure. The figures below come from runs of the flow and configurations as committed with them (the commit that last changes `runs/signoff.csv`), recorded in `runs/`.
+**Status: not signed off.** `pcc_cluster` signs off: `signoff run` reads SIGNOFF PASS with 28 checks on the frozen RTL. `pcc_top` reads SIGNOFF OPEN: 27 checks pass, `levels`, `ir`, DRC and LVS among them, and `slack` (hold), `clocks` and `electrical` are open. Every miss is listed in `signoff/pending` with its figure. The figures below come from one build of the whole design by `make signoff` in a clean clone with an empty build folder (commits f9ab0b6 to 08cd9f2, `runs/backend_fourth.rst`), and from sign-off runs of that build; the commit that last changes `runs/signoff.csv` holds the flow and configurations they were made with.
 
 **RTL freeze: commit b9a0649.** The gate-level `resets` run of the second routed cluster called for one last RTL change (the SRAM wrappers now hold chip enable off in the edge after a reset, and the per-cluster reset register stays off the scan chains), which that commit makes. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. At 54% utilization the partition outline is 133.06 x 117.72 um and the die 362.02 x 248.94 um (1.45:1), as the specification states.
 
@@ -12,8 +12,8 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +10.1 ps, hold +3.7 ps in both modes at every corner (sign-off, extracted); top: setup met in both modes, hold -14.0 ps on 10 endpoints at the fast corner and -1.3 ps on one at TT | `signoff run`, `runs/backend_third.rst` |
-| routing | no overflow, DRC and LVS clean | cluster: 0 violations after 5 passes, DRC (36 of 168 windows, 21,095 markers in 13 rules that stock blocks also break not judged) and LVS clean; top: no overflow, 0 violations after 7 passes, LVS clean, DRC clean on 185 of 925 windows (312,795 markers in 17 rules that stock blocks also break not judged) | `signoff run` |
+| core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +10.1 ps, hold +3.7 ps in both modes at every corner (sign-off, extracted); top: setup +7.0 ps in both modes, hold -5.8 ps on 19 endpoints at the fast corner (+2.5 ps at TT) | `signoff run`, `runs/backend_fourth.rst` |
+| routing | no overflow, DRC and LVS clean | cluster: 0 violations after 5 passes, DRC (36 of 168 windows, 21,095 markers in 13 rules that stock blocks also break not judged) and LVS clean; top: no overflow, 0 violations after 8 passes, LVS clean, DRC clean on 185 of 925 windows (311,928 markers in 17 rules that stock blocks also break not judged) | `signoff run` |
 | static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.121% (VDD) and 0.175% (VSS); top 1.03% (VDD) and 1.04% (VSS) with each cluster at its own 25.03 mW, so about 1.2% through both levels (3% allowed) | `signoff run` ir |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
 | parameter reload | reported | 671 cycles for a 512-word fan-out | bench run `test=flags` |
@@ -22,17 +22,17 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | power at full load | reported | cluster 25.03 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 113.68 mW with each cluster at its own figure | `signoff run` power |
 | flops behind clock gates | at least 90% | 96.8% of 12,784 flops in the chip on the final netlists | `make check-gating` |
 | SLVT share | at most 28% | 0% on the final netlists | `make check-gating` |
-| idle and one-cluster power | at most 15% and 38% of full load | 13.6% and 28.2% on the final netlists at TT (standard cells 2.26, 4.70 and 16.64 mW; SRAMs reported beside, an estimate on the typical-only SRAM model); the clock tree takes 1.89 of the 2.26 mW at idle | `make check-power POWER_STAGE=final` |
+| idle and one-cluster power | at most 15% and 38% of full load | 13.6% and 28.3% on the final netlists at TT (standard cells 2.27, 4.70 and 16.65 mW; SRAMs reported beside, an estimate on the typical-only SRAM model); the clock tree takes 1.90 of the 2.27 mW at idle | `make check-power` |
 | control outputs known after reset | no X | 13 of 13 known over 300 cycles on the RTL, synthesized and final netlists | `make check-xprop` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (12,776 scan flops, longest 1,590) flushed through the final netlists of both levels, none of the 30 SRAMs enabled or changed; the cluster's 8 chains hold at most 318 flops | `make check-scan` |
-| sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI | `signoff run --only`, `.ci/run` |
+| sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI; the cluster's mutants are caught 29 of 30 over all modules and 20 of 20 in control logic with the cluster-port bench, and the one survivor is proved unreachable (`make proof`) | `signoff run --only`, `.ci/run`, `runs/mutants_second.rst` |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `pcc_pkg.sv` holds `FMA_UNITS` and the microcode field positions |
-| `tb/` | the top-level self-checking bench (`pcc_tb`), eleven runs |
+| `tb/` | the top-level self-checking bench (`pcc_tb`, eleven runs), the cluster-port bench (`pcc_cluster_port_tb`) and the request-queue proof (`tb/formal`) |
 | `model/` | the reference model (cycle-level cluster, FMA, SEC-DED), the microcode programs and the case generator |
 | `tests/cases/` | generated programs, data and expected results (`python3 model/gen_cases.py`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
@@ -55,25 +55,30 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make final-cluster`, `make abstract-routed-cluster`, `make final-top` | clock tree, routing, repair, fill and GDS; the cluster's timing views, one corner a session |
 | `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, power ratios, scan flush, flat timing) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the own checks |
+| `make eco-top` | the top's post-route repair of slew, setup and hold with the changed nets routed again; not yet part of `make signoff` |
+| `make proof` | the k-induction proof that the cluster's host request queue never holds four entries (SymbiYosys) |
 
-A full build takes about three hours on 8 threads: the cluster's detailed route is about 50 minutes and the top's about 55.
+A full build took three hours and twenty minutes on 8 threads in the clean build: both levels to placement and the cluster to GDS and views in 56 minutes (41 of them detailed routing), the top's tree, routing and GDS in 70 minutes (56 of detailed routing), sign-off in 11 minutes for the cluster and 26 for the top, and the own checks in 39.
 
 ## Closed and open
 
 Closed:
 
-- specification, interface and design review record; the reference model and its generated cases; the full RTL of both levels, frozen at commit b9a0649; the bench (all eleven runs pass on RTL), with coverage and mutant bars met at both levels, in CI too;
+- specification, interface and design review record; the reference model and its generated cases; the full RTL of both levels, frozen at commit b9a0649; the bench (all eleven runs pass on RTL) and the cluster-port bench, with coverage and mutant bars met at both levels, in CI too;
 - constraints for both modes at both levels; the flow from synthesis to GDS at both levels, with scan stitched by location (8 chains per cluster of at most 318 flops; 8 `clk` chains through the four clusters and a top segment, and one `pclk` chain at the top), clock trees with leaf buffers placed at their sinks, routing, threshold-swap repair on the extracted block, fill and GDS, and the cluster's timing views written one corner a session from an SDC without a driving cell;
-- `pcc_cluster`: SIGNOFF PASS, 27 checks, among them the gate-level `resets` run after a scan shift, clock-pin slew (38.6 ps at TT), static drop 0.121% and 0.175%, DRC and LVS;
-- the top's power grid: static drop 1.03% on VDD and 1.04% on VSS at full load (was 4.69% and 3.26%), with M8 and M9 straps every 3.125 um so that each pad feeds two or three straps of its own net;
-- the top's setup in both modes (the clock-gate enable and the shift-mode reset-to-output misses of the first pass are gone), and its routing: no overflow, 0 violations, DRC and LVS clean;
-- the project's own checks on the final netlists: the four-state reset run, the gating and SLVT share, utilization, the clock report, the scan flush and the power ratios, with idle at 13.6% and one cluster at 28.2% of full load (`runs/own_checks.rst`).
+- `make signoff` run from a clean clone with an empty build folder: every stage of both levels was built by make in that clone, then both sign-off runs and the own checks (`runs/backend_fourth.rst`); make was started four times there, because the top's clock and ECO scripts changed between the cluster's build and the top's, and the clone was advanced to each commit before the stages that read the changed files;
+- `pcc_cluster`: SIGNOFF PASS, 28 checks, among them the gate-level `resets` run after a scan shift, clock-pin slew (38.6 ps at TT), static drop 0.121% and 0.175%, DRC and LVS;
+- the top's clock trees: registers far from their leaf join the leaf beside them, a leaf far from its parent is fed through a repeater, and a gated tree's first buffer stands at the centre of its leaves (`flow/pcc_top/clock_spread.tcl`); clock-pin slew fell from 133.1 ps on 8 pins to 71.0 ps on one, port-register skew from 130.5 ps to 68.6 ps, and hold from -14.0 ps on 10 endpoints to -5.8 ps on 19;
+- the top's power grid (static drop 1.03% on VDD and 1.04% on VSS at full load), its setup in both modes (+7.0 ps), and its routing: no overflow, 0 violations, DRC and LVS clean;
+- the project's own checks on the final netlists (`runs/own_checks.rst`); flat timing now takes its port budgets from the top level's own registers, as the top's sign-off does;
+- the surviving mutants: the cluster's microcode staging mutant is caught by the cluster-port bench, the request-queue mutant is proved unreachable, and the APB hold-register mutant is shown to need a `pclk` faster than three `clk` periods, outside the specification (`runs/mutants_second.rst`).
 
 Open (the sign-off and own-check misses stand in `signoff/pending` with their figures):
 
-- `pcc_top` `slack`: hold -14.0 ps on 10 endpoints at the fast corner and -1.3 ps on one at TT, in both modes; the capture registers sit on spine clock leaves spread over up to 60 x 33 um, whose routed wire the repairs before detailed routing did not see;
-- `pcc_top` `clocks`: clock-pin slew 133.1 ps at TT on 8 pins (at most 60) and port-register skew 130.5 ps at SS on 17 registers (at most 62.5), both on one spread leaf (`clknet_3_5__leaf_clk_regs`);
-- `pcc_top` `electrical`: 11 pins over the 250 ps slew limit at SS, worst 390.9 ps on a store read-data flop that drives an inverter across the store SRAMs; nothing repairs slew after detailed routing;
-- flat timing across both levels (`make check-flat`): slow func setup -18.5 ps on output ports that the top's own run meets (not yet traced), and hold -17.1 ps (fast func) and -22.4 ps (fast shift), the top's hold misses read across both levels;
-- `make signoff` from a clean checkout has not been run end to end; the results above were built stage by stage (`runs/backend_third.rst`), and the top's detailed route ran in a second checkout with the committed route script and the same clock-tree database, and was copied in before the repair and final stages;
-- the surviving mutants that sign-off notes (two in `pcc_host_if` at the cluster, one in `pcc_apb_regs` at the top) pass the bars but have no test that kills them yet.
+- `pcc_top` `slack`: hold -5.8 ps at the fast corner on 19 endpoints (36.9 ps in all), in both modes, worst `cam_in_data[41]` to `u_thru_pipe.stage1_data[41]`; the last hold repair before detailed routing works on global-route estimates;
+- `pcc_top` `clocks`: clock-pin slew 71.0 ps at TT on one pin, `u_axi_slave.ar_addr[2]` (at most 60), and port-register skew 68.6 ps at SS on 15 registers (at most 62.5);
+- `pcc_top` `electrical`: 14 pins over the 250 ps slew limit at SS, worst 385.1 ps, SDFHx1 outputs on long wires that the slew repair on global-route estimates did not see;
+- the post-route ECO stage (`make eco-top`) that repairs these three on extracted parasitics is not part of `make signoff`: on the clean build its detailed route stopped with DRT-1231 (a pin without access point, on a net the repair had not touched), and again when that net was routed anew as well;
+- flat timing across both levels (`make check-flat`), see `signoff/pending`;
+- the cluster's host request queue never holds four entries, so its fourth entry (93 flops a cluster) is never written, and the top's credit loop likely moves four accesses in five cycles rather than one a cycle (read from the RTL, not measured); both would need an RTL change after freeze (`doc/design_review.rst`);
+- the cluster-port bench counts for coverage and mutants but not at a release, where the staging mutant would survive again.
