@@ -300,7 +300,7 @@ module pcc_cluster_port_tb;
       started <= 1'b1;
   end
 
-  // access helpers
+  // access tasks
   function automatic logic [12:0] address(int page, int word);
     return {4'(page), 9'(word)};
   endfunction
