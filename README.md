@@ -78,7 +78,7 @@ Open (the sign-off and own-check misses stand in `signoff/pending` with their fi
 - `pcc_top` `slack`: hold -5.8 ps at the fast corner on 19 endpoints (36.9 ps in all), in both modes, worst `cam_in_data[41]` to `u_thru_pipe.stage1_data[41]`; the last hold repair before detailed routing works on global-route estimates;
 - `pcc_top` `clocks`: clock-pin slew 71.0 ps at TT on one pin, `u_axi_slave.ar_addr[2]` (at most 60), and port-register skew 68.6 ps at SS on 15 registers (at most 62.5);
 - `pcc_top` `electrical`: 14 pins over the 250 ps slew limit at SS, worst 385.1 ps, SDFHx1 outputs on long wires that the slew repair on global-route estimates did not see;
-- the post-route ECO stage (`make eco-top`) that repairs these three on extracted parasitics is not part of `make signoff`: on the clean build its detailed route stopped with DRT-1231 (a pin without access point, on a net the repair had not touched), and again when that net was routed anew as well;
+- the post-route ECO stage (`make eco-top`) that repairs these three on extracted parasitics is not part of `make signoff`: on the clean build its detailed route stopped with DRT-1231 (a pin without access point, on a net the repair had not touched), and again when that net was routed anew as well or the new cells were padded;
 - flat timing across both levels (`make check-flat`), see `signoff/pending`;
 - the cluster's host request queue never holds four entries, so its fourth entry (93 flops a cluster) is never written, and the top's credit loop likely moves four accesses in five cycles rather than one a cycle (read from the RTL, not measured); both would need an RTL change after freeze (`doc/design_review.rst`);
 - the cluster-port bench counts for coverage and mutants but not at a release, where the staging mutant would survive again.
