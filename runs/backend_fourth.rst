@@ -129,7 +129,7 @@ The cluster's routed database came out identical to the one of the earlier stage
      - OPEN: slack, clocks, electrical
      - OPEN: slack, clocks, electrical (27 checks pass, DRC on 185 of 925 windows and LVS among them)
 
-``pcc_cluster`` read SIGNOFF PASS with 28 checks (setup +10.1 ps, hold +3.7 ps, clock-pin slew 38.6 ps, drop 0.121% and 0.175%, 25.03 mW). The top's remaining misses are the three that the ECO stage repaired in its trial on the frozen top; on this build its first detailed route stopped at DRT-1231, on a pin whose net the repair had not touched. Routing that pin's net again as well did not help: a second ECO run on a copy of the routed top, with the net's wire destroyed, stopped at the same pin in the same pass. Padding the 156 new and resized cells by one site on each side before legalization did not help either: the router stopped at the same pin in the same pass (run on a copy, 6 threads, 46 minutes). The flop itself kept its place and master, so the cause lies in the router's pin access after the incremental global route, and is not yet found. The repair before detailed routing still works on global-route estimates, which missed up to 135 ps of slew on SDFHx1 outputs driving long wires.
+``pcc_cluster`` read SIGNOFF PASS with 28 checks (setup +10.1 ps, hold +3.7 ps, clock-pin slew 38.6 ps, drop 0.121% and 0.175%, 25.03 mW). The top's remaining misses are the three that the ECO stage repaired in its trial on the frozen top; on this build its first detailed route stopped at DRT-1231, on a pin whose net the repair had not touched. Routing that pin's net again as well did not help: a second ECO run on a copy of the routed top, with the net's wire destroyed, stopped at the same pin in the same pass. Padding the 156 new and resized cells by one site on each side before legalization did not help either: the router stopped at the same pin in the same pass (run on a copy, 6 threads, 46 minutes). The cause is not yet found. The repair before detailed routing still works on global-route estimates, which missed up to 135 ps of slew on SDFHx1 outputs driving long wires.
 
 From the top's sign-off run on the clean build (``signoff run signoff/pcc_top.toml``):
 
