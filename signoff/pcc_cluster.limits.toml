@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# partition outline at RTL freeze: 133.06 x 117.72 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15664

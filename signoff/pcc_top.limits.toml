@@ -52,3 +52,8 @@ output_ns = [0.0, 4.5]
 figure = "score_cycles_per_fma_pair"
 value = "bench_score_cycles * bench_fma_units / 2"
 max = 40
+
+# die outline at RTL freeze: 362.02 x 248.94 um (1.45:1) from the partition outline
+[[goal]]
+figure = "die_area_um2"
+max = 90122
