@@ -23,8 +23,8 @@ mutants:
 	signoff run signoff/pcc_cluster.toml --only coverage,mutants --out $(SIGNOFF_OUT)/mutants_cluster
 	signoff run signoff/pcc_top.toml --only coverage,mutants --out $(SIGNOFF_OUT)/mutants_top
 
-# the host request queue never holds four entries (the cluster's one
-# surviving mutant); the overrun task must fail
+# the host request queue holds at most three entries behind the arbiter's five
+# credits; the overrun and short tasks must fail
 proof:
 	sby -f -d build/formal/host_queue tb/formal/host_queue.sby prove
 

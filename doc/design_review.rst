@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The architecture plan was reviewed against the requirements by three independent passes, each looking for one kind of failure: ordinary operation, limits and errors with mode changes, and the budgets. A second review of the plan later added the cases D1 to D6. Each row below gives the failing case, its severity, the change that followed and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The architecture plan was reviewed against the requirements by three independent passes, each looking for one kind of failure: ordinary operation, limits and errors with mode changes, and the budgets. A second review of the plan later added the cases D1 to D6, and work on the frozen RTL added D7 and D8. Each row below gives the failing case, its severity, the change that followed and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,17 @@ The architecture plan was reviewed against the requirements by three independent
      - serious
      - A ``FLAGS`` write of the parameter flag is refused while a fan-out targets that cluster.
      - ``flags``
+   * - D7
+     - With four credits the request queue never holds more than three entries, so its fourth entry (93 flops a cluster) is never written.
+     - minor
+     - The queue has three entries, the most that five credits can fill under the arbiter's timing (a returned credit is spent two cycles after its grant at the earliest).
+     - ``make proof``: the bound proved on ``pcc_host_arb`` and ``pcc_host_if`` together, three entries reached, six credits overrun the queue
+   * - D8
+     - The arbiter registers ``host_req``, so a credit comes back five cycles after it is spent, and four credits move four accesses in five cycles into one cluster (``flags`` on the frozen RTL reloads 512 words in 671 cycles).
+     - serious
+     - Five credits, one per cycle of the round trip, give one access per cycle into a cluster that is not stalling its queue.
+     - ``make proof`` (four credits fail the rate assertion), ``host_port`` (no credit stall in 2,048 full writes or reads), ``flags`` (``FIGURE reload_cycles`` 544)
 
 On the frozen RTL (``runs/backend_third.rst``) the covering runs stand as follows. R8: the four-state reset run leaves 13 of 13 control outputs known on the RTL, synthesized and final netlists. R12: the scan flush through the final netlists enables and changes no SRAM, and sign-off's gate-level run of ``resets`` on the final cluster netlist now passes, because the SRAM wrappers also hold chip enable off in the edge after a reset and the per-cluster reset register stays off the chains. D3: ``crossings`` passes at the top on the final netlist, with the reset synchronizer and the APB handshake listed. D4 and R15: the top's ``ir`` run carries each cluster's own 25.03 mW and reads 1.03% on VDD and 1.04% on VSS, within the 2.0% share; the cluster reads 0.121% and 0.175%. R16: on the final netlists idle is 13.6% and one cluster 28.2% of full-load cell power, with the SRAM power reported beside.
 
-Two later findings concern D5. The request queue never holds more than three entries with four credits, even for a sender that spends a returned credit in the cycle of its grant (``make proof``, a k-induction proof on ``pcc_host_if``), so its fourth entry (93 flops a cluster) is never written, and the two lines that fill it are the only ones that coverage leaves unreached. The top's arbiter registers ``host_req``, so a credit comes back about five cycles after it was spent, and a sustained stream then moves four accesses in five cycles rather than one a cycle. This was read from the arbiter's RTL and not measured; the bench's parameter reload (512 words in 671 cycles) is consistent with it. Both are open: a three-entry queue or a shorter credit loop is an RTL change after freeze.
+D7 and D8 were found on the frozen RTL and concern the credit loop of D5. Their fix changes the host interface and the arbiter but leaves the cluster's ports as they were.

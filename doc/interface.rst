@@ -321,7 +321,9 @@ Every input except ``rst_n`` is registered at the cluster boundary and every out
 Host port protocol
 ~~~~~~~~~~~~~~~~~~
 
-The sender holds four credits after reset. Each ``host_req`` spends one and each ``host_gnt`` pulse returns one, so the sender can issue an access in any cycle in which it holds a credit, and the cluster's four-entry request queue never overflows. The queue never holds more than three entries, even for a sender that spends a returned credit in the cycle of its grant (``make proof``), so its fourth entry is never written. The cluster takes one access from its queue per cycle, or one per two cycles for a read-modify-write. Each access gives exactly one response, in order. Nothing fixes the latency from request to response.
+The sender holds five credits after reset. Each ``host_req`` spends one and each ``host_gnt`` pulse returns one. A credit returned by a ``host_gnt`` pulse in cycle n may be spent by a ``host_req`` in cycle n + 2 at the earliest, which is the timing of the top's arbiter (it counts the grant into its credit register and then registers the request). Under this rule the cluster's three-entry request queue never overflows and every entry of it can be filled (``make proof``). A sender that spends a returned credit one cycle earlier can overflow the queue.
+
+The cluster takes one access from its queue per cycle, or one per two cycles for an accepted read-modify-write (defined below). A sender that holds a credit in every cycle can therefore send one access per cycle into a cluster that is not stalling its queue. Each access gives exactly one response, in order. ``host_rvalid`` follows the access's ``host_gnt`` pulse by exactly one cycle, and nothing else fixes the latency from request to response.
 
 Host address map (``host_addr[12:9]`` is the page, ``host_addr[8:0]`` the 64-bit word):
 

@@ -159,11 +159,48 @@ Top
    * - ``pcc_fanout``
      - copies ``FANOUT_LEN`` 64-bit words from the store into the parameter space of one to four clusters
    * - ``pcc_host_arb``
-     - one per cluster; AXI before fan-out; holds the four host credits and the order of outstanding responses
+     - one per cluster; AXI before fan-out; holds the five host credits and the order of outstanding responses
    * - ``pcc_thru_pipe``
      - the two through-bus stages, data gated by valid
    * - ``pcc_reset_sync``
      - core reset synchronizer, per-cluster reset registers, and the core reset carried into the ``pclk`` domain
+
+Host credit loop
+~~~~~~~~~~~~~~~~
+
+Each host arbiter holds five credits and sends an access only in a cycle in which its credit register is not zero. A credit stays spent from that cycle until the cluster's grant has been counted back into the credit register. Every step of the loop passes a register, so no combinational path runs from a cluster pin back through the arbiter. For an access sent in cycle 0 into a cluster whose request queue is empty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - cycle
+     - register that carries the loop
+     - step
+   * - 0
+     - arbiter ``credits``
+     - the arbiter sees a credit, sends the access and decrements ``credits``; the top's ``host_req`` port register loads
+   * - 1
+     - top ``host_req`` port register
+     - the request crosses to the cluster; the cluster's boundary register loads
+   * - 2
+     - cluster boundary register
+     - the address is decoded and the entry written into the request queue
+   * - 3
+     - request queue entry 0
+     - the head is served (macro access or refusal) and leaves the queue; the cluster's ``host_gnt`` register loads
+   * - 4
+     - cluster ``host_gnt`` port register
+     - the grant reaches the arbiter, which increments ``credits``
+   * - 5
+     - arbiter ``credits``
+     - the credit can be spent again
+
+The round trip is five cycles, so five credits let an arbiter send one access per cycle into a cluster that is not stalling its queue. The cluster stalls its queue only for an accepted read-modify-write, which holds the head for one more cycle, so the queue gives up an entry at least every other cycle. A returned credit needs four cycles to come back into the queue as a new entry (cycles 4, 5, 1 and 2 above), so with five credits the queue never holds more than three entries, and it has exactly three. ``make proof`` proves the bound on the arbiter and the cluster's host interface together, and that the arbiter never lacks a credit while no read-modify-write has stalled the queue. The proof's other tasks (``tb/formal/host_queue.sby``) reach three entries with every credit spent, and fail as they must with six credits (a fourth entry is filled) and with four (the arbiter runs out of credits). The sustained rate into one cluster is therefore one access per cycle for reads and for writes that are not read-modify-writes, and one per two cycles for read-modify-writes. A single access is answered on ``host_rvalid`` five cycles after the arbiter sends it when the queue is empty.
+
+The cluster's reset follows the arbiter's by one register, so a grant can leave the cluster in the first cycle of a core reset. The arbiter never counts it, because the synchronizer holds the core reset for at least two cycles, and the proof makes the same assumption.
+
+The order register of each arbiter records which requester (AXI or fan-out) owns every outstanding response. It has six entries, one per credit and one for the access whose grant has returned its credit while its response is still on the way.
 
 SEC-DED code
 ~~~~~~~~~~~~

@@ -1,4 +1,6 @@
-module pcc_host_arb (
+module pcc_host_arb #(
+  parameter int CREDITS = 5
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -33,10 +35,11 @@ module pcc_host_arb (
   input  logic [63:0] host_rdata
 );
 
-  localparam int ORDER_DEPTH = 8;
+  // one order entry per credit, and one for the access whose response is on its way
+  localparam int ORDER_DEPTH = CREDITS + 1;
 
   logic [2:0]             credits;
-  logic [3:0]             pending;
+  logic [2:0]             pending;
   logic                   can_issue;
   logic                   axi_issue;
   logic                   fan_issue;
@@ -47,8 +50,7 @@ module pcc_host_arb (
   logic [2:0]             write_index;
   logic                   head_is_fan;
 
-  // a credit and a free order entry are needed for every access
-  assign can_issue = (credits != 3'd0) && (pending != 4'(ORDER_DEPTH));
+  assign can_issue = credits != 3'd0;
   assign axi_ready = can_issue;
   // axi first, the fan-out waits while an axi burst owns the port
   assign fan_ready = can_issue && !axi_owned;
@@ -62,11 +64,11 @@ module pcc_host_arb (
   always_ff @(posedge clk) begin
     if (count_load) begin
       if (!rst_n) begin
-        credits <= 3'd4;
-        pending <= 4'd0;
+        credits <= 3'(CREDITS);
+        pending <= 3'd0;
       end else begin
         credits <= credits - {2'd0, issue} + {2'd0, host_gnt};
-        pending <= pending + {3'd0, issue} - {3'd0, host_rvalid};
+        pending <= pending + {2'd0, issue} - {2'd0, host_rvalid};
       end
     end
   end
@@ -91,7 +93,7 @@ module pcc_host_arb (
   end
 
   // requester of every outstanding access, oldest in entry 0
-  assign write_index = 3'(pending - {3'd0, host_rvalid});
+  assign write_index = pending - {2'd0, host_rvalid};
 
   always_comb begin
     order_next = host_rvalid ? {1'b0, order[ORDER_DEPTH-1:1]} : order;

@@ -116,17 +116,20 @@ module pcc_host_if
   assign decoded.empty = result_space ? ~(|request.wstrb[3:0]) : ~(|request.wstrb);
 
   // request queue with the oldest entry always in entry 0, so the head needs no read multiplexer
-  // the sender's four credits keep it from overflowing
-  entry_t       queue [4];
-  logic [2:0]   count;
-  logic [2:0]   fill_index;
+  // three entries are the most that the top's five credits can fill, because a returned credit
+  // is spent two cycles after its grant at the earliest (make proof)
+  localparam int QUEUE_DEPTH = 3;
+
+  entry_t       queue [QUEUE_DEPTH];
+  logic [1:0]   count;
+  logic [1:0]   fill_index;
   logic         pop;
   entry_t       head;
   logic         head_valid;
 
-  assign fill_index = count - {2'b00, pop};
+  assign fill_index = count - {1'b0, pop};
 
-  for (genvar index = 0; index < 3; index++) begin : g_entry
+  for (genvar index = 0; index < QUEUE_DEPTH - 1; index++) begin : g_entry
     logic fill;
     logic shift;
 
@@ -141,21 +144,21 @@ module pcc_host_if
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid & (fill_index == 3'd3)) begin
-      queue[3] <= decoded;
+    if (request_valid & (fill_index == 2'(QUEUE_DEPTH - 1))) begin
+      queue[QUEUE_DEPTH - 1] <= decoded;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      count <= 2'd0;
     end else begin
-      count <= count + {2'b00, request_valid} - {2'b00, pop};
+      count <= count + {1'b0, request_valid} - {1'b0, pop};
     end
   end
 
   assign head = queue[0];
-  assign head_valid = count != 3'd0;
+  assign head_valid = count != 2'd0;
 
   // refusal rules
   logic [8:0]   word;

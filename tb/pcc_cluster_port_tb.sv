@@ -4,7 +4,7 @@ module pcc_cluster_port_tb;
 
   import pcc_tb_pkg::*;
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 5;
   localparam int PAGE_PARAM = 2;
   localparam int PAGE_RESULT0 = 3;
   localparam int PAGE_UCODE = 5;
@@ -215,16 +215,21 @@ module pcc_cluster_port_tb;
   endfunction
 
   // sender, which holds the credits
+  // a grant is counted one cycle late, as the top's arbiter does, so a returned credit is
+  // spent two cycles after the grant at the earliest
   int credits;
   int credit_stalls = 0;
+  logic grant_seen;
   response_t pending [$];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDITS;
+      grant_seen <= 1'b0;
     end else begin
-      credits <= credits - int'(host_req) + int'(host_gnt);
-      if (credits - int'(host_req) + int'(host_gnt) > CREDITS)
+      grant_seen <= host_gnt;
+      credits <= credits - int'(host_req) + int'(grant_seen);
+      if (credits - int'(host_req) + int'(grant_seen) > CREDITS)
         check(1'b0, "a grant returns a credit that was never spent");
     end
   end
@@ -503,12 +508,12 @@ module pcc_cluster_port_tb;
     for (int row = 0; row < 256; row++)
       ucode_word(row, {random64(), random64()}, $sformatf("word %0d", row));
     drain("fill");
-    check(credit_stalls == 0, $sformatf("full writes sent every cycle on four credits (%0d stalls)", credit_stalls));
+    check(credit_stalls == 0, $sformatf("full writes sent every cycle on five credits (%0d stalls)", credit_stalls));
     check(cycle - first_cycle < 2048 + 64, $sformatf("2048 full writes took %0d cycles", cycle - first_cycle));
     credit_stalls = 0;
     first_cycle = cycle;
     readback_all("read back after fill");
-    check(credit_stalls == 0, $sformatf("reads sent every cycle on four credits (%0d stalls)", credit_stalls));
+    check(credit_stalls == 0, $sformatf("reads sent every cycle on five credits (%0d stalls)", credit_stalls));
     check(cycle - first_cycle < 2048 + 64, $sformatf("2048 reads took %0d cycles", cycle - first_cycle));
 
     // partial writes merge, two cycles each
