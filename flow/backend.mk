@@ -63,6 +63,8 @@ $(CLUSTER_BUILD)/abstract/routed.stamp: $(CLUSTER_BUILD)/final.odb flow/pcc_clus
 	$(call run_stage,$(BACKEND_ENV) CORNERS=typical $(OPENROAD) flow/pcc_cluster/abstract_routed.tcl,$(CLUSTER_BUILD)/abstract/typical.log)
 	python3 flow/common/abstract_buses.py $(CLUSTER_BUILD)/abstract/pcc_cluster_routed.lef \
 	  $(foreach corner,$(CORNERS),$(CLUSTER_BUILD)/abstract/pcc_cluster_$(corner).lib)
+	python3 flow/common/view_input_slew.py $(CLUSTER_INPUT_SLEW_PS) \
+	  $(foreach corner,$(CORNERS),$(CLUSTER_BUILD)/abstract/pcc_cluster_$(corner).lib)
 	@cmp -s $(CLUSTER_BUILD)/abstract/pcc_cluster_routed.lef $(CLUSTER_BUILD)/abstract/pcc_cluster.lef || \
 	  cp $(CLUSTER_BUILD)/abstract/pcc_cluster_routed.lef $(CLUSTER_BUILD)/abstract/pcc_cluster.lef
 	@touch $@
@@ -78,19 +80,20 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
 	@grep "FLW-0070" $(TOP_BUILD)/route.log
 
 # slew, setup and hold repaired on the routed top's extracted parasitics,
-# with the changed nets routed again. not yet part of the chain: its
-# detailed route stopped on a pin without access point (DRT-1231).
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl
+# with the changed nets routed again; a stop on a pin without access point
+# is retried with that pin's net routed again as well
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/common/eco_attempts.sh
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_extract.tcl,$(TOP_BUILD)/eco_extract.log)
-	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco.tcl,$(TOP_BUILD)/eco.log)
-	@grep "FLW-009[01]" $(TOP_BUILD)/eco.log
+	@echo "flow/pcc_top/eco.tcl -> $(TOP_BUILD)/eco.log"
+	@$(FLOW_ENV) $(BACKEND_ENV) flow/common/eco_attempts.sh flow/pcc_top/eco.tcl $(TOP_BUILD)
+	@grep "FLW-009[0149]" $(TOP_BUILD)/eco.log
 
 # the last setup misses, repaired by threshold swaps on extracted parasitics
-$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/route.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
+$(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/eco.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/repair.tcl,$(TOP_BUILD)/repair.log)
 	@grep "FLW-008[01]" $(TOP_BUILD)/repair.log
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/repair_swaps.txt flow/pcc_top/final.tcl flow/common/finish.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/final.tcl,$(TOP_BUILD)/final.log)
 	@grep "FLW-0072" $(TOP_BUILD)/final.log
 

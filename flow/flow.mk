@@ -58,7 +58,10 @@ $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/pdn.odb flow/pcc_cluster/place.tcl 
 
 # timing views are written from an SDC without set_driving_cell, one corner
 # a session: several corners in one session give every view the slow
-# clock-to-output.
+# clock-to-output. their constraints hold for an edge of at most
+# CLUSTER_INPUT_SLEW_PS at an input; a 155 ps edge from the top cost 9 ps
+# of setup that only flat timing saw.
+CLUSTER_INPUT_SLEW_PS := 60
 $(CLUSTER_BUILD)/abstract/pcc_cluster.func.sdc: constraints/pcc_cluster.func.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
@@ -68,6 +71,8 @@ $(CLUSTER_BUILD)/abstract/pcc_cluster.lef: $(CLUSTER_BUILD)/place.odb flow/pcc_c
 	$(call run_stage,CORNERS=fast $(OPENROAD) flow/pcc_cluster/abstract.tcl,$(CLUSTER_BUILD)/abstract/fast.log)
 	$(call run_stage,CORNERS=typical $(OPENROAD) flow/pcc_cluster/abstract.tcl,$(CLUSTER_BUILD)/abstract/typical.log)
 	python3 flow/common/abstract_buses.py $(CLUSTER_BUILD)/abstract/pcc_cluster.lef \
+	  $(foreach corner,$(CORNERS),$(CLUSTER_BUILD)/abstract/pcc_cluster_$(corner).lib)
+	python3 flow/common/view_input_slew.py $(CLUSTER_INPUT_SLEW_PS) \
 	  $(foreach corner,$(CORNERS),$(CLUSTER_BUILD)/abstract/pcc_cluster_$(corner).lib)
 
 check-floorplan-cluster: $(CLUSTER_BUILD)/place.odb

@@ -20,9 +20,12 @@ foreach corner $corners {
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {![info exists drc_report]} {
+  set drc_report $build/reports/route_drc.rpt
+}
 set drc 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set drc [llength [regexp -all -inline {violation type} [read [open $build/reports/route_drc.rpt]]]]
+if {[file exists $drc_report]} {
+  set drc [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]
 }
 utl::info FLW 72 [format "route: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d DRC markers" $wns $tns $hold $drc]
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \

@@ -1,5 +1,5 @@
 # timing repair on the routed database, before fill. the level's script
-# has read route.odb and its SDC; parasitics come from extraction.
+# has read the routed database and its SDC; parasitics come from extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef

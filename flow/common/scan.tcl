@@ -97,16 +97,23 @@ proc scan_clock_source {net} {
 }
 
 # chains are cut from one serpentine walk over horizontal bands, so each
-# chain keeps to a compact region. a chain never ends on a synchronizer
-# stage, where the shifted value could be metastable.
-proc scan_order {flops chain_count {exclude_end {*sync*}}} {
+# chain keeps to a compact region. with two sides, the walk covers the west
+# half first and then the east half, so that no hop crosses the middle of
+# the die. a chain never ends on a synchronizer stage, where the shifted
+# value could be metastable.
+proc scan_order {flops chain_count {exclude_end {*sync*}} {sides 1}} {
   set die [[ord::get_db_block] getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
   set band_count [expr {$chain_count * 4}]
   set band_height [expr {double([$die dy]) / $band_count}]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
+    set side [expr {$sides > 1 && $x >= $centre_x}]
     set band [expr {min($band_count - 1, int(($y - [$die yMin]) / $band_height))}]
+    if {$side} {
+      set band [expr {2 * $band_count - 1 - $band}]
+    }
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   set ordered {}

@@ -8,7 +8,10 @@ link_design $design
 # scan flops before sizing, since SDFH is a quarter larger than DFFHQN
 scan_swap scan_en $plain_flops
 
-# outline: cells and SRAMs at 54% of the core, in the 128:113 shape of the first estimate
+# outline fixed at RTL freeze (the specification's die area): the core was
+# sized then for cells and SRAMs at 54% in a 128:113 shape
+set width 132.192
+set height 116.640
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -21,22 +24,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set aspect [expr {128.0 / 113.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-set width [expr {$aspect * $height}]
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {$utilization > 0.6} {
+  utl::error FLW 11 [format "cells and SRAMs fill %.1f%% of the fixed core" [expr {100 * $utilization}]]
+}
 
-# the SRAM arrangement sets a floor: the microcode column, its channel, two
-# pairs of 256x64 with a channel between and room for the boundary logic.
-set sram_row_width [expr {16.72 + 10 + 2 * 33.44 + 10 + 20}]
-set width [expr {max($width, $sram_row_width)}]
-set height [expr {max($height, 84 + 2 * 5.0)}]
-
-# snap to the M5 and site pitches and to row pairs; the margin keeps the
-# outer rails inside the die, where they can take vias
-set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($height / 0.54) * 0.54}]
 set margin_x 0.432
 set margin_y 0.54
 set core_x0 $margin_x
@@ -45,8 +37,8 @@ set core_x1 [expr {$margin_x + $width}]
 set core_y1 [expr {$margin_y + $height}]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
-utl::info FLW 10 [format "core %.3f x %.3f um, die %.3f x %.3f um: cells %.1f um2, SRAMs %.1f um2" \
-  $width $height $die_width $die_height $cell_area $macro_area]
+utl::info FLW 10 [format "core %.3f x %.3f um, die %.3f x %.3f um: cells %.1f um2, SRAMs %.1f um2, %.1f%%" \
+  $width $height $die_width $die_height $cell_area $macro_area [expr {100 * $utilization}]]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_x0 $core_y0 $core_x1 $core_y1" \
   -site asap7sc7p5t

@@ -102,6 +102,30 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+
+# the router can stop on a pin of an untouched net that has lost every
+# access point (DRT-1231); the attempt after such a stop routes those nets
+# again as well
+set access_file $build/eco_access_pins.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach pin [split [read $handle] \n] {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 93 "eco: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+    utl::info FLW 94 "eco: [$net getName] routed again for $pin"
+  }
+  close $handle
+}
 utl::info FLW 91 "eco: $moved cells new, moved or resized; $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 

@@ -6,29 +6,29 @@ read_verilog $build/synth.v
 link_design $design
 scan_swap scan_en $plain_flops
 
-# die from the cluster outline: west margin, west pair, gap, spine, gap and
-# east pair across; two clusters and the channel between them up.
-set db [ord::get_db]
-set cluster_master [$db findMaster pcc_cluster]
-set cluster_width [ord::dbu_to_microns [$cluster_master getWidth]]
-set cluster_height [ord::dbu_to_microns [$cluster_master getHeight]]
-set west_margin 10.0
-set spine_gap 6.0
-set spine 72.0
-set channel 12.0
+# die fixed at RTL freeze (the specification's die area): west margin, west
+# pair, gap, spine, gap and east pair across; two clusters and the channel
+# between them up
+set die_width 362.016
+set die_height 248.940
 set margin_x 0.432
 set margin_y 0.54
 set core_x0 $margin_x
 set core_y0 $margin_y
-# one grid step each for snapping the west and east pairs
-set core_width [expr {$west_margin + 2 * $cluster_width + 2 * $spine_gap + $spine + 2 * 0.432}]
-set core_height [expr {2 * $cluster_height + $channel}]
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set west_margin 10.0
+set spine_gap 6.0
+set spine 72.0
+
+# the partition's abstract must have the outline the die was drawn for
+set db [ord::get_db]
+set cluster_master [$db findMaster pcc_cluster]
+set cluster_width [ord::dbu_to_microns [$cluster_master getWidth]]
+set cluster_height [ord::dbu_to_microns [$cluster_master getHeight]]
+if {abs($cluster_width - 133.056) > 0.001 || abs($cluster_height - 117.720) > 0.001} {
+  utl::error FLW 51 [format "pcc_cluster abstract is %.3f x %.3f um, not 133.056 x 117.720 um" $cluster_width $cluster_height]
+}
 utl::info FLW 50 [format "cluster %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)" \
   $cluster_width $cluster_height $die_width $die_height [expr {$die_width / $die_height}]]
 

@@ -9,6 +9,87 @@ read_sdc constraints/pcc_top.func.sdc
 # repairs below buffer by placement
 remove_buffers
 
+# the AXI port registers as one group at the mouth of the west channel,
+# where the AXI wires enter the spine. spread along the spine, they hung on
+# many leaves, gated ones on subtrees across the store SRAMs, and arrived
+# up to 70 ps after the mean of the port registers.
+proc axi_port_registers {block} {
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set front {}
+    foreach bterm [$block getBTerms] {
+      if {[string match s_axi_* [$bterm getName]] && [$bterm getIoType] eq $direction} {
+        lappend front [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {$direction eq "INPUT"} {
+          set cells {}
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              lappend cells [$iterm getInst]
+            }
+          }
+        } else {
+          set driver [$net getFirstOutput]
+          set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+        }
+        foreach inst $cells {
+          set master [$inst getMaster]
+          if {[$master isBlock]} continue
+          if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+            dict set registers [$inst getName] $inst
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other isSpecial]} continue
+            if {($direction eq "INPUT" && [$iterm isOutputSignal]) || ($direction eq "OUTPUT" && [$iterm isInputSignal])} {
+              lappend next $other
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $registers]
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_x0 [$die xMin]
+set store_x0 [$die xMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "pcc_cluster" && [$box xMax] < $centre_x} {
+    set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+  } elseif {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    set store_x0 [expr {min($store_x0, [$box xMin])}]
+  }
+}
+set axi_registers [axi_port_registers $block]
+set region_x0 [expr {$spine_x0 + [ord::microns_to_dbu 2.0]}]
+set region_x1 [expr {$store_x0 - [ord::microns_to_dbu 2.0]}]
+set region_y0 [expr {$channel_y - [ord::microns_to_dbu 14.0]}]
+set region_y1 [expr {$channel_y + [ord::microns_to_dbu 14.0]}]
+set axi_region [odb::dbRegion_create $block axi_ports]
+$axi_region setRegionType INCLUSIVE
+odb::dbBox_create $axi_region $region_x0 $region_y0 $region_x1 $region_y1
+foreach inst $axi_registers {
+  $axi_region addInst $inst
+}
+utl::info FLW 42 [format "place: %d AXI port registers in %.1f x %.1f um at the west channel" \
+  [llength $axi_registers] [ord::dbu_to_microns [expr {$region_x1 - $region_x0}]] \
+  [ord::dbu_to_microns [expr {$region_y1 - $region_y0}]]]
+
 # pins follow the logic once it has a first position
 global_placement -skip_io -density 0.6
 place_top_pins
@@ -20,12 +101,13 @@ global_placement -skip_io -timing_driven -density 0.6
 
 # eight clk chains each take a top segment behind the clusters' chains,
 # which the RTL already strings together, and end at the west pins; the
-# pclk flops form the ninth. a segment ahead of the clusters left the
+# pclk flops form the ninth. the segments keep to one side of the store
+# SRAMs: hops across them reached 380 ps of slew once routed. a segment ahead of the clusters left the
 # south-east cluster driving scan_out across the die.
 set groups [scan_flops_by_clock]
 set lengths {}
 set chain 0
-foreach members [scan_order [dict get $groups clk] 8] {
+foreach members [scan_order [dict get $groups clk] 8 {*sync*} 2] {
   scan_thread_tail $members [scan_port scan_out $chain]
   lappend lengths [llength $members]
   incr chain

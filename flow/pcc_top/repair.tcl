@@ -1,8 +1,9 @@
 source flow/pcc_top/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 design_settings
 set ::clock_tree_built 1
 read_sdc constraints/pcc_top.func.sdc
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
+set drc_report $build/reports/eco_drc.rpt
 source flow/common/repair_routed.tcl

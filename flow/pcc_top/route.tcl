@@ -64,6 +64,11 @@ save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {N
   $build/global_route.png
 write_db $build/global_route.odb
 
+# experiments are judged here
+if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)] && $::env(STOP_AFTER_GLOBAL_ROUTE)} {
+  exit
+}
+
 # detailed routing is an hour's work: never from an overflowing global
 # route; a timing miss is routed anyway and left to sign-off
 if {$overflow > 0} {

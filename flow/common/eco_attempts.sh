@@ -1,0 +1,24 @@
+#!/bin/sh
+# runs an ECO script up to three times; after a stop on a pin without
+# access point (DRT-1231) the pin goes on the list that the next attempt
+# routes again
+script=$1
+build=$2
+log=$build/eco.log
+pins=$build/eco_access_pins.txt
+rm -f "$pins"
+for attempt in 1 2 3; do
+  if openroad -no_init -no_splash -exit "$script" > "$log" 2>&1; then
+    exit 0
+  fi
+  cp "$log" "$build/eco_attempt$attempt.log"
+  pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -1)
+  if [ -z "$pin" ]; then
+    tail -40 "$log"
+    exit 1
+  fi
+  echo "eco attempt $attempt stopped on $pin"
+  echo "$pin" >> "$pins"
+done
+tail -40 "$log"
+exit 1
