@@ -141,6 +141,8 @@ At the end of a block the program drains every pipeline before its ``WAIT`` on t
 
 The figure ``score_cycles`` is the mean number of cycles per 39-dimension score per cluster over the sustained run, and the goal is ``score_cycles * FMA_UNITS / 2 <= 40``. Loading a new parameter set takes at least 400 cycles of fan-out (one 64-bit word per cycle) during which the cluster waits on flag 4. The sustained run keeps each cluster's set resident, and the bench reports the reload cost as the figure ``reload_cycles``.
 
+The bench also reports the sustained host rate into one cluster as ``host_accesses_per_cycle``. It is measured in the ``workload`` run on the 256-beat parameter load of the quiet cluster 0, which gives 512 host accesses, over the write data handshakes of beats 32 to 255, so the start-up on the initial credits is left out. Each beat into a cluster is two host accesses, so the figure is twice the beats over the cycles between those handshakes.
+
 Top
 ---
 
@@ -318,6 +320,23 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Static drop adds across the levels, so the 3% limit at 1.25 times the workload power is shared: 2.0% for the top and 0.4% for the cluster at the workload power, which sum to 3.0% at 1.25 times that power because static drop is linear in current. The sign-off command adds the specified SRAM access power (1.5, 2.0, 3.0 and 4.0 mW for 256x32, 256x64, 256x128 and 2048x39) to each macro's own Liberty power. At the top each cluster instance draws the power of the cluster's own full-load run, so the top's check carries the current of all four clusters from the bumps to their M6 pins; the total current in the top's report must equal the sum for the whole chip.
+
+Power is taken from the activity of three bench runs over the window that each one prints as the figures ``power_from_ns`` and ``power_to_ns``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - load in the window
+   * - ``idle``
+     - every cluster waits on the flag of its input buffer, with the parameters and result buffers owned, and the through bus is quiet
+   * - ``one_cluster``
+     - cluster 0 scores while the other three wait as in ``idle``, and the through bus is quiet
+   * - ``workload``
+     - all four clusters score and the through bus carries a new word in every cycle
+
+A scoring window opens once every active cluster has started and closes at the last refused give-back probe of the first cluster to finish its last block, so that no active cluster waits inside it. The host's refills and result reads fall inside the window, as in sustained use.
 
 Test
 ----

@@ -198,6 +198,7 @@ module pcc_tb;
   int aw_outstanding = 0;
   int ar_beats_owed = 0;
   longint unsigned last_ar_cycle;
+  real last_ar_ns;
 
   initial begin
     s_axi_awid = '0;
@@ -338,6 +339,7 @@ module pcc_tb;
     end while (!(s_axi_arvalid && s_axi_arready) && !axi_abort && rst_n && waited <= axi_timeout);
     s_axi_arvalid <= 1'b0;
     last_ar_cycle = cycle;
+    last_ar_ns = $realtime;
     if (waited > axi_timeout)
       check(1'b0, $sformatf("AXI read address %05h never accepted", addr));
     if (s_axi_arvalid && s_axi_arready && !axi_abort && rst_n) begin
@@ -1024,6 +1026,29 @@ module pcc_tb;
       r_beats_seen <= r_beats_seen + 1;
   end
 
+  // W handshakes of one burst to rate_addr. Each beat into a cluster is two
+  // host accesses, so in a long burst the steady beat rate is half the access
+  // rate at the host port, whatever the slave buffers.
+  logic [19:0]     rate_addr;
+  bit              rate_armed = 1'b0;
+  bit              rate_open = 1'b0;
+  int              rate_beats = 0;
+  longint unsigned rate_cycle [0:255];
+
+  always @(posedge clk) begin
+    if (!rate_armed) begin
+      rate_open <= 1'b0;
+      rate_beats <= 0;
+    end else if (s_axi_awvalid && s_axi_awready) begin
+      rate_open <= (s_axi_awaddr == rate_addr) && (rate_beats == 0);
+    end else if (rate_open && s_axi_wvalid && s_axi_wready) begin
+      rate_cycle[rate_beats] <= cycle;
+      rate_beats <= rate_beats + 1;
+      if (s_axi_wlast || rate_beats == 255)
+        rate_open <= 1'b0;
+    end
+  end
+
   task automatic put_beats(input logic [19:0] addr, input int beats, output int refused);
     int done;
     int chunk;
@@ -1492,10 +1517,14 @@ module pcc_tb;
     longint unsigned limit;
     logic [31:0] expect_rows [0:255];
     real sum;
+    real window_from_ns;
+    real window_to_ns;
+    real scoring_ns [0:3];
     worst_window = 0;
     for (int i = 0; i < 4; i++) begin
       next_block[i] = blocks;
       due[i] = 0;
+      scoring_ns[i] = 0.0;
     end
     for (int i = 0; i < 4; i++) begin
       if (!active[i])
@@ -1508,7 +1537,8 @@ module pcc_tb;
         while (cycle < start_cycle[i] + longint'(stagger))
           @(posedge clk);
     end
-    $display("FIGURE power_from_ns %0.0f", $realtime);
+    window_from_ns = $realtime;
+    $display("FIGURE power_from_ns %0.0f", window_from_ns);
     forever begin
       c = -1;
       for (int i = 0; i < 4; i++)
@@ -1530,6 +1560,7 @@ module pcc_tb;
         if (rd_resp[0] != OKAY) begin
           low = last_ar_cycle;
           first_probe = 1'b0;
+          scoring_ns[c] = last_ar_ns;
         end
       end while (rd_resp[0] != OKAY && cycle < limit);
       high = last_ar_cycle;
@@ -1558,7 +1589,16 @@ module pcc_tb;
       if (k + 1 < blocks)
         due[c] = high + longint'(g_cycles[k+1] - g_cycles[k]);
     end
-    $display("FIGURE power_to_ns %0.0f", $realtime);
+
+    // The window ends at the last refused probe of the first cluster to finish,
+    // so that every active cluster is still scoring throughout it.
+    window_to_ns = 0.0;
+    for (int i = 0; i < 4; i++)
+      if (active[i] && (window_to_ns == 0.0 || scoring_ns[i] < window_to_ns))
+        window_to_ns = scoring_ns[i];
+    check(window_to_ns > window_from_ns + 1000.0,
+          $sformatf("power window %0.0f to %0.0f ns is not inside the scoring", window_from_ns, window_to_ns));
+    $display("FIGURE power_to_ns %0.0f", window_to_ns);
 
     // block cycles and cycles per score
     sum = 0.0;
@@ -1583,6 +1623,21 @@ module pcc_tb;
     note($sformatf("widest give-back window %0d cycles", worst_window));
   endtask
 
+  // sustained rate over beats 32 to 255 of a 256-beat parameter load into a
+  // quiet cluster, which leaves out the start-up
+  task automatic host_rate_figure();
+    longint unsigned span;
+    real rate;
+    check(rate_beats == 256, $sformatf("host rate probe saw %0d of 256 beats", rate_beats));
+    if (rate_beats != 256)
+      return;
+    span = rate_cycle[255] - rate_cycle[32];
+    rate = 2.0 * real'(255 - 32) / real'(span);
+    $display("FIGURE host_accesses_per_cycle %0.3f", rate);
+    note($sformatf("host port of cluster 0: %0d accesses in %0d cycles, %0.3f cycles per access", 2 * (255 - 32), span,
+                   real'(span) / real'(2 * (255 - 32))));
+  endtask
+
   task automatic test_workload();
     int units;
     int blocks;
@@ -1602,8 +1657,12 @@ module pcc_tb;
     load_gaussian(ok);
     if (!ok)
       return;
+    rate_addr = cl_base(0) + A_PAR;
+    rate_armed = 1'b1;
     for (int c = 0; c < 4; c++)
       configure_gaussian(c);
+    host_rate_figure();
+    rate_armed = 1'b0;
     for (int c = 0; c < 4; c++)
       set_flags(c, 8'h1F);
     stagger = int'(g_cycles[2] - g_cycles[1]) / 4;
