@@ -70,7 +70,7 @@ $(CLUSTER_BUILD)/abstract/routed.stamp: $(CLUSTER_BUILD)/final.odb flow/pcc_clus
 	@touch $@
 
 # top, on the routed cluster's views
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl flow/pcc_top/clock_spread.tcl flow/common/clock_leaves.tcl constraints/pcc_top.func.sdc \
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl flow/pcc_top/clock_spread.tcl flow/pcc_top/clock_ports.tcl flow/common/clock_leaves.tcl constraints/pcc_top.func.sdc \
     $(CLUSTER_BUILD)/abstract/routed.stamp
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/clock.tcl,$(TOP_BUILD)/cts.log)
 	@grep "FLW-00[26][01]" $(TOP_BUILD)/cts.log

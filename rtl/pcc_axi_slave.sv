@@ -331,9 +331,11 @@ module pcc_axi_slave (
     end
   end
 
-  // write data, one beat buffered
-  assign w_accept = s_axi_wvalid && w_open && !w_full;
-  assign s_axi_wready = w_open && !w_full && rst_n;
+  // write data, one beat buffered; the next beat is taken in the cycle that
+  // the buffered one finishes, so a burst into an idle cluster moves one
+  // host access a cycle
+  assign s_axi_wready = w_open && (!w_full || write_beat_done) && rst_n;
+  assign w_accept = s_axi_wvalid && s_axi_wready;
 
   always_ff @(posedge clk) begin
     if (w_accept) begin

@@ -39,6 +39,9 @@ set ::clock_tree_built 1
 read_sdc constraints/pcc_top.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/pcc_top/clock_ports.tcl
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency -include_internal_latency -scenes slow
 

@@ -45,3 +45,55 @@ proc place_top_pins {} {
   set_io_pin_constraint -region "bottom:$spine_x0-$spine_x1" -pin_names [get_ports cam_out_*]
   place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 }
+
+# registers that a port reaches, or that reach a port, through logic alone:
+# the registers whose clock arrival sign-off holds to the mean. clock,
+# reset and test-control ports are left out, and a clock gate ends a path.
+proc port_registers {block pattern} {
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set front {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [$bterm getIoType] eq $direction
+          && $name ni {clk pclk rst_n presetn scan_en test_mode}} {
+        lappend front [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set cells {}
+        if {$direction eq "INPUT"} {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+              lappend cells [$iterm getInst]
+            }
+          }
+        } elseif {[$net getFirstOutput] ne "NULL"} {
+          lappend cells [[$net getFirstOutput] getInst]
+        }
+        foreach inst $cells {
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+          if {[$inst findITerm CLK] ne "NULL"} {
+            dict set registers [$inst getName] $inst
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other isSpecial]} continue
+            if {($direction eq "INPUT" && [$iterm isOutputSignal]) || ($direction eq "OUTPUT" && [$iterm isInputSignal])} {
+              lappend next $other
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $registers]
+}

@@ -17,7 +17,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.121% (VDD) and 0.175% (VSS); top 1.03% (VDD) and 1.04% (VSS) with each cluster at its own 25.03 mW, so about 1.2% through both levels (3% allowed) | `signoff run` ir |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
 | parameter reload | reported | 544 cycles for a 512-word fan-out (671 with four host credits) | bench run `test=flags` |
-| host rate into one cluster | one access per cycle into a cluster that is not stalling | 0.667 accesses per cycle for AXI writes (a 128-bit beat every three cycles), with four and with five host credits | bench run `test=workload`, `runs/bench_second.rst` |
+| host rate into one cluster | one access per cycle into a cluster that is not stalling | 1.0 access per cycle for an AXI write stream (0.667 on the frozen RTL, where the AXI slave took one 128-bit beat in three cycles) | bench run `test=workload`, `runs/bench_second.rst` |
 | cells per cluster | about 24,000; sign-off plans 48,000 and allows 72,000 | 24,575 by sign-off's count, buffers and ties aside (24,582 by the flow's), FMA_UNITS = 2 | synthesis, sign-off `size` |
 | top's own cells | about 14,000 (restated 9,200); sign-off plans 28,000 and allows 42,000 | 9,019 by sign-off's count, buffers and ties aside (9,025 by the flow's) | synthesis, sign-off `size` |
 | power at full load | reported | cluster 25.03 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 113.68 mW with each cluster at its own figure | `signoff run` power |
@@ -82,5 +82,4 @@ Open (the sign-off and own-check misses stand in `signoff/pending` with their fi
 - the post-route ECO stage (`make eco-top`) that repairs these three on extracted parasitics is not part of `make signoff`: on the clean build its detailed route stopped with DRT-1231 (a pin without access point, on a net the repair had not touched), and again when that net was routed anew as well or the new cells were padded;
 - flat timing across both levels (`make check-flat`), see `signoff/pending`;
 - the three-entry host request queue and the five host credits (`doc/design_review.rst`, D7 and D8) are in the RTL and pass the RTL benches and the proof, but coverage and mutants were not run again (the request-queue mutant above no longer exists, because the fill index lost the bit that it held at 0), and the synthesis, layout and sign-off figures above were made on the RTL before that change;
-- the cluster-port bench counts for coverage and mutants but not at a release, where the staging mutant would survive again; no run of the main bench can catch it, because no sequence at the top's ports reaches it (`runs/bench_second.rst`);
-- AXI writes reach a cluster's host port at two accesses in three cycles, because the AXI slave takes the next write beat only in the cycle after the current one has left (`runs/bench_second.rst`).
+- the cluster-port bench counts for coverage and mutants but not at a release, where the staging mutant would survive again; no run of the main bench can catch it, because no sequence at the top's ports reaches it (`runs/bench_second.rst`).
