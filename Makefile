@@ -1,6 +1,7 @@
 # implementation flow: synthesis, floorplan, power grid and placement per level
 include flow/flow.mk
 -include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff_runs

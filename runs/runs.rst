@@ -277,6 +277,15 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - -
      - ``mutants_second.rst``
+   * - clean build, hand-off views read back
+     - hand-off
+     - +3.6 (hand-off SDC)
+     - 0
+     - -4.6 (hand-off SDC)
+     - -
+     - -
+     - -
+     - ``handoff.rst``
 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 

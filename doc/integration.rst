@@ -1,0 +1,262 @@
+Flageolet-PCC integration notes
+===============================
+
+Flageolet-PCC is delivered to the chip as one hard block, ``pcc_top``, placed once. The block already contains its four clusters (``pcc_cluster``, placed as ``u_cluster0`` to ``u_cluster3``) and its two parameter-store SRAMs, so the chip sees a single abstract, a single timing model per corner and a single layout. The cluster views are delivered beside the top's for the top's own netlist and for checks that descend into the block. The ports, registers and protocols are given in the interface document and the clocking and reset rules in the specification. This document gives what the chip needs to place, power, route, clock, constrain and test the block.
+
+Figures marked "hand-off" come from ``make handoff`` on the final databases of the clean build (``runs/handoff.rst``). Sign-off figures come from ``signoff run`` on the same build, and flow figures from the final stage of that build (``runs/backend_fourth.rst``).
+
+Outline and pins
+----------------
+
+The block is a rectangle of 362.016 x 248.940 um (1.45:1, class ``BLOCK``), with its origin at the lower left corner. It is designed to be placed unrotated (R0): the host interfaces face west toward the fabric, and the through bus enters on the north edge and leaves on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 24 18
+
+   * - ports
+     - edge
+     - layer
+     - span along the edge
+     - pins
+   * - ``s_axi_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``irq``, ``scan_*``, ``test_mode``
+     - west
+     - M4
+     - y = 94.52 to 154.43 um
+     - 476
+   * - ``cam_in_data[263:0]``, ``cam_in_valid``
+     - north
+     - M5 (152), M7 (113)
+     - x = 149.92 to 164.41 um
+     - 265
+   * - ``cam_out_data[263:0]``, ``cam_out_valid``
+     - south
+     - M5 (200), M7 (65)
+     - x = 149.92 to 169.02 um
+     - 265
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - full height, see below
+     - 57 and 58 shapes
+
+The west pins are centred on the die's horizontal centre line (124.47 um), level with the channel between the west clusters through which their wires run to the spine. The through-bus pins lie inside the spine, above and below the two through-bus stages. Pins stand at least two routing tracks apart. Their order was chosen by the pin placer to shorten the wires inside the block, so the bits of a bus are not in index order along the edge (the abstract gives every position). The chip must route to the pins where they are and must not move them, because the port budgets below were met with these positions.
+
+Power and bumps
+---------------
+
+The block takes its supply from bumps over it on M9. The top carries 1.6 um M8 and M9 straps that alternate VSS and VDD every 3.125 um, a period that divides the 50 um bump pitch, joined through M7 to the clusters' M6 supply pins and down to the rails. The abstract offers these M9 straps as the ``VDD`` and ``VSS`` pins (57 VDD and 58 VSS straps, each running the height of the block). The routed database and the DEF have no supply terminals. The hand-off script makes the pins from the straps, so they appear only in the abstract and the physical netlist.
+
+The IR check assumed bumps on a 50 um grid centred on the die (181.008, 124.470 um), VDD and VSS in a checkerboard with VDD on the centre bump, each with a 16 um pad: 35 bumps, fed through the 68 VDD and 72 VSS crossings of a net's own M8 and M9 straps that lie wholly under its pads. The chip's bump map must place a bump of the same net on each of these sites. Another pattern voids the IR figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - source
+   * - static drop at full load, top
+     - 1.03% (VDD), 1.04% (VSS)
+     - sign-off ``ir``
+   * - static drop at full load, cluster
+     - 0.121% (VDD), 0.175% (VSS)
+     - sign-off ``ir``
+   * - drop through both levels
+     - about 1.2% (specification limit 3% at 1.25 times the workload power)
+     - sum of the two
+   * - power at full load, TT
+     - 113.68 mW for the block, 25.03 mW per cluster
+     - sign-off ``power``
+
+The drop and power figures use the SRAM's single typical timing and power model at every corner, and the specified SRAM access power added to it, so they are estimates.
+
+Blockages
+---------
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the whole outline, so the chip routes nothing across the block and places nothing inside it. The only signal layers open to the chip at the pins are M4 on the west edge and M5 and M7 on the north and south edges. The soft placement blockages inside the top (the 10 um west margin and the west channel) concern the block's own placement only.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 46
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - insertion delay from the pin, rising edge (hand-off)
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - SS 265.8 to 759.4 ps, TT 199.3 to 552.8 ps, FF 153.1 to 432.2 ps
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - SS 246.9 to 291.0 ps, TT 186.8 to 219.1 ps, FF 150.2 to 176.0 ps
+
+``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 243 to 352 ps (SS) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. With the constraints' ``BUFx4_ASAP7_75t_R`` in front of ``clk`` the flow's final stage read 284.7 to 781.1 ps at SS. The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
+
+The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` (``u_host_arb3.order[4]`` for ``clk`` and ``u_apb_regs.apb_prdata[25]`` for ``pclk``). That register is found on the extracted parasitics. The flow's final stage found it on route estimates (``u_axi_slave.beat_addr[10]``) and read 3.4 ps more setup slack and 3.1 ps less hold slack on the port paths, so the chip should use the hand-off SDC. Port-register skew against the mean was 68.6 ps at SS on 15 of 906 port registers at sign-off, above the specification's 62.5 ps (see the limitations).
+
+Timing budgets
+--------------
+
+The budgets below are the time outside the block, each side, as input and output delays of the hand-off SDC. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF. The limits are 250 ps of transition and a fanout of 32. On-chip variation is 5% on cells and nets and 10% on the SRAMs. The uncertainty is 35 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - ports
+     - clock
+     - ``func`` in and out
+     - ``shift`` in and out
+     - note
+   * - ``s_axi_*``, ``irq``
+     - ``clk``
+     - 560 ps
+     - 560 ps
+     -
+   * - ``cam_in_*``, ``cam_out_*``
+     - ``clk``
+     - 650 ps
+     - 650 ps
+     -
+   * - ``apb_*``, ``presetn``
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+     -
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 750 ps
+     - 6 ns
+     - 60% of the period
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 6 ns
+     - 6 ns
+     - 60% of the period
+   * - ``rst_n``
+     - ``clk``
+     - 560 ps in, at most 1.25 ns inside
+     - 560 ps in, at most 4 ns inside
+     - maximum delay from the pin, no hold check
+
+Crossings between ``clk`` and ``pclk`` inside the block are bounded at 1.25 ns with clock latency ignored and have no hold check, because each one ends in a two-flop synchronizer or is qualified by one. ``scan_en`` is held at 0 in ``func`` and ``scan_en`` and ``test_mode`` at 1 in ``shift``.
+
+The timing models are written in ``func``. In ``shift`` the chip times the block with the netlist, the SPEF and the ``shift`` SDC.
+
+Resets
+------
+
+``rst_n`` is the core-domain reset and also the AXI interface reset. It asserts asynchronously at a two-flop synchronizer, is released on ``clk``, and is registered once more for each cluster. The chip must hold ``rst_n`` low for at least three ``clk`` cycles, the shortest core reset that the bench applies. ``presetn`` is the APB-domain reset, synchronous to ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Empties the clusters, the AXI slave, the store's pipeline and the fan-out, clears every owner flag and counter, and leaves the memories' contents as they were. AXI ready outputs, ``bvalid``, ``rvalid`` and ``cam_out_valid`` are 0 while it lasts, and bursts in flight are abandoned without a response. ``cam_out_valid`` stays 0 for two cycles after it. APB accesses to core-domain registers end with ``apb_pslverr``, including one waiting when the reset reaches the APB domain (within three ``pclk`` edges), while the APB-domain registers still answer. The first AXI address handshake after it is accepted normally.
+   * - ``presetn`` alone
+     - Resets the APB domain and leaves the core running. A request that the core has already seen rising is performed. After it the APB side starts a core access only once it sees the acknowledge low.
+   * - both
+     - The power-on reset. After ``rst_n`` rises the core side takes a new APB request only once it has seen the request low.
+
+``test_mode`` bypasses the reset synchronizers, so during scan the tester drives ``rst_n`` directly.
+
+Scan
+----
+
+Full scan uses mux-D flops. The block has nine chains, all of them flushed through the final netlists of both levels with no SRAM enabled (``make check-scan`` on the clean build, ``runs/own_checks.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - chain
+     - clock
+     - path and length
+   * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7
+     - ``clk``
+     - chain k of ``u_cluster0``, ``u_cluster1``, ``u_cluster2``, ``u_cluster3`` (at most 318 flops each), then a top segment; 1,590 flops for k = 0 to 6 and 1,578 for k = 7
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - ``pclk``
+     - the APB domain, 68 flops
+
+In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate passes its clock, the reset synchronizers are bypassed and every SRAM chip enable is held low. ``test_mode`` must be 0 and ``scan_en`` 0 in functional use. The three asynchronous synchronizer flops, the per-cluster reset register and the SRAM wrappers' reset flops stay off the chains.
+
+Through bus
+-----------
+
+The camera-to-display bus crosses the block from north to south in exactly two ``clk`` cycles. Stage 1 stands near the north edge behind ``cam_in_*`` and stage 2 near the south edge in front of ``cam_out_*``, and the bus between them runs down the spine. Each data stage loads only when its valid bit is 1, so ``cam_out_data`` holds the last valid word while ``cam_out_valid`` is 0, and is unknown until the first valid word has passed. The chip has 650 ps on each side (see the budgets).
+
+Views
+-----
+
+``make handoff`` writes every view from the final databases and then reads each one back. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - view
+     - file (LEVEL is ``pcc_top`` or ``pcc_cluster``)
+     - written by
+   * - layout with fill cells
+     - ``build/handoff/LEVEL/LEVEL.gds``
+     - copied from the flow's GDS; the top's contains the cluster's
+   * - abstract
+     - ``build/handoff/LEVEL/LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing models
+     - ``build/handoff/LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model``, one corner a session, ``func``, extracted parasitics
+   * - netlist, logic only
+     - ``build/handoff/LEVEL/LEVEL.v``
+     - ``write_verilog`` without fill and tap cells
+   * - netlist for LVS
+     - ``build/handoff/LEVEL/LEVEL.phys.v``
+     - ``write_verilog -include_pwr_gnd`` with fill and tap cells
+   * - parasitics
+     - ``build/handoff/LEVEL/LEVEL.spef``
+     - the flow's extraction (one RC corner)
+   * - constraints
+     - ``build/handoff/LEVEL/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``write_sdc`` after reading the mode's constraints on the final database
+
+The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner. The written SDC has every port budget resolved to its reference register and no longer needs the sign-off tool's helper that the project's constraints source.
+
+Limitations
+-----------
+
+The block is not signed off. Every open item of ``signoff/pending`` applies to the hand-off views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - figure and cause
+   * - ``pcc_top`` hold
+     - -5.8 ps at FF on 19 endpoints (36.9 ps in all) in both modes, worst ``cam_in_data[41]`` to ``u_thru_pipe.stage1_data[41]``. The last hold repair works on global-route estimates, and the post-route repair stage is not yet in the flow because its detailed route stopped on a pin without access (DRT-1231). The hand-off SDC reads -4.6 ps on the same database. The worst path starts at a through-bus input.
+   * - ``pcc_top`` slew
+     - 14 pins over 250 ps at SS, worst 385.1 ps (``_11445_/A1``, driven by ``u_axi_slave.ar_addr[2]``), for the same reason.
+   * - ``pcc_top`` clock-pin slew
+     - 71.0 ps at TT on 1 of 2,616 clock pins (``u_axi_slave.ar_addr[2]``), against 60 ps.
+   * - ``pcc_top`` port-register skew
+     - 68.6 ps at SS on 15 of 906 port registers, worst ``u_axi_slave.collect_low[58]`` at 721 ps against a mean of 652 ps, against 62.5 ps.
+   * - flat timing
+     - Across both levels at SS in ``func``, ``scan_in[6]`` to cluster 0's first scan flop misses setup by 9.1 ps, which the top's run on the cluster's timing view meets (the view underrates a 155 ps input slew). Hold at FF misses by 3.5 ps on the top's own paths read across both levels.
+
+Further limits of the views:
+
+- The SRAMs are the kit's abstract macros. Their cells are empty in the GDS, their single Liberty view is typical and is used at every corner with a 10% derate, so every timing and power figure through them is an estimate. Their Liberty has no supply pins, and linking the LVS netlist reports the SRAMs' ``VDD`` and ``VSS`` connections as unknown ports (14 warnings in the cluster, 4 at the top).
+- DRC at sign-off judged 185 of 925 windows of the top and left 311,928 markers in 17 rules that stock blocks of the kit also break unjudged.
+- The supply pins of the top exist only in the abstract and the LVS netlist, as described under power. The timing models have no ``pg_pin`` groups: the cluster's lists ``VDD`` and ``VSS`` as plain inputs without arcs, and the top's has no supply pins.
+- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,228 endpoints of the top and 4,252 of the cluster without a timing check. In the cluster 2,454 of them are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. The cause is not traced, so the shift timing of the chains is not shown by these views.
+- The kit has no metal fill rules, so the GDS holds fill cells but no metal fill.

@@ -55,6 +55,7 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make final-cluster`, `make abstract-routed-cluster`, `make final-top` | clock tree, routing, repair, fill and GDS; the cluster's timing views, one corner a session |
 | `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, power ratios, scan flush, flat timing) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the own checks |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) from the final databases into `build/handoff/`, each read back once; `doc/integration.rst` describes them |
 | `make eco-top` | the top's post-route repair of slew, setup and hold with the changed nets routed again; not yet part of `make signoff` |
 | `make proof` | the k-induction proof that the cluster's host request queue never holds four entries (SymbiYosys) |
 
