@@ -5,7 +5,7 @@ include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: cases model-check bench mutants proof early signoff
+.PHONY: cases model-check bench mutants proof early signoff power-runs power-loads
 
 # model and generated test cases
 cases:
@@ -38,4 +38,21 @@ early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb
 signoff: final-cluster abstract-routed-cluster final-top
 	signoff run signoff/pcc_cluster.toml
 	signoff run signoff/pcc_top.toml
-	$(MAKE) -k check-own XCHECK_VIEWS="rtl synth final"
+	$(MAKE) -k power-runs check-own XCHECK_VIEWS="rtl synth final"
+
+# power and static drop of the idle, one-cluster and full-load bench runs at
+# both levels, each top run carrying the cluster's run of the same load
+POWER_OUT ?= $(SIGNOFF_OUT)/power_loads
+
+# The cluster runs include lvs because the top takes a cluster's power only
+# from a report that names the GDS it was placed with, and lvs reads it.
+power-runs:
+	signoff run signoff/pcc_cluster.toml -j 4 -D load=workload --only power,ir,lvs --out $(POWER_OUT)/cluster_workload
+	signoff run signoff/pcc_cluster.toml -j 4 -D load=idle --only power,ir,lvs --out $(POWER_OUT)/cluster_idle
+	signoff run signoff/pcc_cluster.toml -j 4 -D load=one_cluster --only power,ir,lvs --out $(POWER_OUT)/cluster_one_cluster
+	signoff run signoff/pcc_top.toml -j 4 -D load=workload -D cluster_run=$(POWER_OUT)/cluster_workload --only power,ir --out $(POWER_OUT)/top_workload
+	signoff run signoff/pcc_top.toml -j 4 -D load=idle -D cluster_run=$(POWER_OUT)/cluster_idle --only power,ir --out $(POWER_OUT)/top_idle
+	signoff run signoff/pcc_top.toml -j 4 -D load=one_cluster -D cluster_run=$(POWER_OUT)/cluster_one_cluster --only power,ir --out $(POWER_OUT)/top_one_cluster
+
+power-loads: power-runs
+	$(MAKE) check-power

@@ -282,6 +282,8 @@ Power and IR drop
 
 Static drop adds across the levels, so the 3% limit at 1.25 times the workload power is shared: 2.0% for the top and 0.4% for the cluster at the workload power, which sum to 3.0% at 1.25 times that power because static drop is linear in current. The sign-off command adds the specified SRAM access power (1.5, 2.0, 3.0 and 4.0 mW for 256x32, 256x64, 256x128 and 2048x39) to each macro's own Liberty power. At the top each cluster instance draws the power of the cluster's own full-load run, so the top's check carries the current of all four clusters from the bumps to their M6 pins; the total current in the top's report must equal the sum for the whole chip.
 
+The idle and one-cluster runs are variants of both sign-off configurations (``-D load=idle`` and ``-D load=one_cluster``). The top's variant names the cluster's run of the same load (``-D cluster_run=``), so that every cluster instance carries that run's power and idle clusters never carry full-load power. In the one-cluster run cluster 0 scores and the other three wait for a block, as all four do in the idle run. The command gives every copy of a block one figure, so the top's one-cluster run carries the busy cluster four times. Its drop is therefore an upper bound, and the chip's power for that load is summed from the levels: the top's own cells, one busy cluster and three idle ones. The idle and one-cluster limits apply to standard-cell power on the same basis as full load (final netlists, extracted parasitics, TT, activity of each run's power window).
+
 Test
 ----
 

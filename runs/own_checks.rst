@@ -25,9 +25,9 @@ Each check that the project writes was run once on a bad input and gave its fail
    * - ``scripts/clock_report.tcl``
      - ``CLOCK_SELFTEST_BAD=1``: the placed cluster, which has no tree
      - FAIL, no clock tree in ``place.odb`` (141 loads on the root)
-   * - ``scripts/power.py``
-     - ``--selftest-bad``: the workload's activity taken as the idle run's
-     - ``POWER FAIL: idle/full=100.0%``
+   * - ``scripts/power_loads.py``
+     - a copy of the load runs' reports with ``macro_power_mw`` taken out of the top's idle report; and the top's idle run made with the cluster's full-load report
+     - ``POWER FAIL: ... top_idle/report.json: no figure macro_power_mw``; ``POWER FAIL: top run idle carries 25.03 mW a cluster``
    * - ``scripts/scan_flush.py``
      - ``--selftest-bad``: one scan input pin cut in a copy of the netlist
      - ``SCAN FLUSH FAIL pcc_cluster: chains=7/8``
@@ -119,3 +119,5 @@ Clean build
 Flat timing now takes its port budgets from the register of the top level nearest the mean arrival of the top's own registers, leaving out the clusters' registers and the SRAMs, as the top's sign-off does with its timing views (``u_fanout.buffer[3][41]`` at SS here). Over the whole chip the mean had been 18 ps earlier, and that alone made the earlier output-port misses. The one setup miss left is ``scan_in[6]`` to the first scan flop of cluster 0 (``u_host_if.queue[0][31]``) in the functional mode, which the top's run on the cluster's timing view meets. On the frozen top the same kind of path read +29.2 ps at the top and -17.0 ps flat; the cluster's scan input there saw 155 ps of slew from a long top wire, which the view's arcs underrate. The hold misses are the top's own (``u_axi_slave.w_data[113]`` to ``u_fanout.buffer[1][31]``), read across both levels.
 
 ``make check-flat`` was seen to fail on a bad input before (no routed data). The run also showed that ``clock_report.tcl`` and ``flat_timing.tcl`` wrote their sessions' error output to a file named ``&1`` in the working folder (a shell redirection in Tcl's ``exec``); both now send it to the session's log.
+
+The power figures above came from ``scripts/power.py``, which read no parasitics and spread each window's activity over the whole simulated time. ``make check-power`` now reads sign-off's runs of the three loads, and ``power_loads.rst`` gives their figures and the comparison.

@@ -1,7 +1,6 @@
 # project checks that the sign-off command does not make
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 XCHECK_VIEWS ?= rtl synth
-POWER_STAGE ?= latest
 GATING_STAGE ?= latest
 
 # A check that dies without its verdict line still fails with one.
@@ -29,8 +28,9 @@ check-util:
 check-clock:
 	$(call run_check,clock,$(CHECK_OPENROAD) scripts/clock_report.tcl)
 
+# reads the reports of make power-runs
 check-power:
-	$(call run_check,power,TMPDIR=/tmp python3 scripts/power.py --stage $(POWER_STAGE))
+	$(call run_check,power,python3 scripts/power_loads.py $(POWER_OUT))
 
 check-scan:
 	$(call run_check,scan,python3 scripts/scan_flush.py --level pcc_top)

@@ -1,6 +1,10 @@
 include = "signoff/pcc_cluster.limits.toml"
 design = "designs/pcc_cluster.json"
 
+# bench run for power: workload, idle or one_cluster (cluster 0 is the busy one)
+[vars]
+load = "workload"
+
 [files]
 synth = "build/flow/pcc_cluster/synth.v"
 odb = "build/flow/pcc_cluster/final.odb"
@@ -28,7 +32,7 @@ name = "fakeram7_256x32"
 name = "fakeram7_2048x39"
 
 [power]
-workload = "test=workload"
+workload = "test=$load"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

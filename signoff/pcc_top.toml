@@ -2,6 +2,12 @@ include = ["signoff/pcc_top.limits.toml", "signoff/pcc_top.sources.toml"]
 design = "designs/pcc_top.json"
 patience = 4
 
+# bench run for power, and the cluster's run of the same load whose power each
+# cluster instance carries
+[vars]
+load = "workload"
+cluster_run = "build/signoff/pcc_cluster"
+
 [files]
 synth = "build/flow/pcc_top/synth.v"
 odb = "build/flow/pcc_top/final.odb"
@@ -32,10 +38,10 @@ name = "pcc_cluster"
 lef = "build/flow/pcc_cluster/abstract/pcc_cluster.lef"
 gds = "build/flow/pcc_cluster/final.gds"
 lib = { slow = "build/flow/pcc_cluster/abstract/pcc_cluster_slow.lib", typical = "build/flow/pcc_cluster/abstract/pcc_cluster_typical.lib", fast = "build/flow/pcc_cluster/abstract/pcc_cluster_fast.lib" }
-report = "build/signoff/pcc_cluster/report.json"
+report = "$cluster_run/report.json"
 
 [power]
-workload = "test=workload"
+workload = "test=$load"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

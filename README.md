@@ -14,7 +14,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 |---|---|---|---|
 | core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +10.1 ps, hold +3.7 ps in both modes at every corner (sign-off, extracted); top: setup +7.0 ps in both modes, hold -5.8 ps on 19 endpoints at the fast corner (+2.5 ps at TT) | `signoff run`, `runs/backend_fourth.rst` |
 | routing | no overflow, DRC and LVS clean | cluster: 0 violations after 5 passes, DRC (36 of 168 windows, 21,095 markers in 13 rules that stock blocks also break not judged) and LVS clean; top: no overflow, 0 violations after 8 passes, LVS clean, DRC clean on 185 of 925 windows (311,928 markers in 17 rules that stock blocks also break not judged) | `signoff run` |
-| static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.121% (VDD) and 0.175% (VSS); top 1.03% (VDD) and 1.04% (VSS) with each cluster at its own 25.03 mW, so about 1.2% through both levels (3% allowed) | `signoff run` ir |
+| static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.121% (VDD) and 0.175% (VSS); top 1.03% (VDD) and 1.04% (VSS) with each cluster at its own 25.03 mW, so 1.15% and 1.22% through both levels, 1.44% and 1.52% at 1.25 times that power (3% allowed; estimates on the typical-only SRAM model) | `signoff run` ir, `make power-loads` |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
 | parameter reload | reported | 671 cycles for a 512-word fan-out | bench run `test=flags` |
 | cells per cluster | about 24,000; sign-off plans 48,000 and allows 72,000 | 24,575 by sign-off's count, buffers and ties aside (24,582 by the flow's), FMA_UNITS = 2 | synthesis, sign-off `size` |
@@ -22,7 +22,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | power at full load | reported | cluster 25.03 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 113.68 mW with each cluster at its own figure | `signoff run` power |
 | flops behind clock gates | at least 90% | 96.8% of 12,784 flops in the chip on the final netlists | `make check-gating` |
 | SLVT share | at most 28% | 0% on the final netlists | `make check-gating` |
-| idle and one-cluster power | at most 15% and 38% of full load | 13.6% and 28.3% on the final netlists at TT (standard cells 2.27, 4.70 and 16.65 mW; SRAMs reported beside, an estimate on the typical-only SRAM model); the clock tree takes 1.90 of the 2.27 mW at idle | `make check-power` |
+| idle and one-cluster power | at most 15% and 38% of full load | 10.3% and 30.1%: chip standard cells at TT 2.93, 8.59 and 28.56 mW from sign-off's runs of the three loads at both levels (SRAMs reported beside, an estimate on the typical-only SRAM model) | `make power-loads` |
 | control outputs known after reset | no X | 13 of 13 known over 300 cycles on the RTL, synthesized and final netlists | `make check-xprop` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (12,776 scan flops, longest 1,590) flushed through the final netlists of both levels, none of the 30 SRAMs enabled or changed; the cluster's 8 chains hold at most 318 flops | `make check-scan` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI; the cluster's mutants are caught 29 of 30 over all modules and 20 of 20 in control logic with the cluster-port bench, and the one survivor is proved unreachable (`make proof`) | `signoff run --only`, `.ci/run`, `runs/mutants_second.rst` |
@@ -55,6 +55,7 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make final-cluster`, `make abstract-routed-cluster`, `make final-top` | clock tree, routing, repair, fill and GDS; the cluster's timing views, one corner a session |
 | `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, power ratios, scan flush, flat timing) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the own checks |
+| `make power-loads` | sign-off's `power` and `ir` for the idle, one-cluster and full-load runs at both levels (`make power-runs`, into `POWER_OUT`), then the table of the three loads with the ratios and the drop at 1.25 times full load (`make check-power`) |
 | `make eco-top` | the top's post-route repair of slew, setup and hold with the changed nets routed again; not yet part of `make signoff` |
 | `make proof` | the k-induction proof that the cluster's host request queue never holds four entries (SymbiYosys) |
 
