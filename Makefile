@@ -6,7 +6,7 @@ include scripts/checks.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: cases model-check bench mutants proof early signoff
+.PHONY: cases model-check bench mutants proof early signoff power-runs power-loads
 
 # model and generated test cases
 cases:
@@ -39,4 +39,27 @@ early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb
 signoff: final-cluster abstract-routed-cluster final-top
 	signoff run signoff/pcc_cluster.toml
 	signoff run signoff/pcc_top.toml
-	$(MAKE) -k check-own XCHECK_VIEWS="rtl synth final"
+	$(MAKE) -k -j3 power-runs $(OWN_CHECKS_BUT_POWER) XCHECK_VIEWS="rtl synth final"; \
+	  status=$$?; $(MAKE) check-power && exit $$status
+
+# power and static drop of the idle, one-cluster and full-load bench runs at
+# both levels, each top run carrying the cluster's run of the same load
+POWER_OUT ?= $(SIGNOFF_OUT)/power_loads
+POWER_LOADS := workload idle one_cluster
+
+# The cluster runs include lvs because the top takes a cluster's power only
+# from a report that names the GDS it was placed with, and lvs reads it.
+$(POWER_OUT)/cluster_%/report.json:
+	signoff run signoff/pcc_cluster.toml -j 4 -D load=$* --only power,ir,lvs --out $(POWER_OUT)/cluster_$*
+
+.PRECIOUS: $(POWER_OUT)/cluster_%/report.json
+$(POWER_OUT)/top_%/report.json: $(POWER_OUT)/cluster_%/report.json
+	signoff run signoff/pcc_top.toml -j 4 -D load=$* -D cluster_run=$(POWER_OUT)/cluster_$* --only power,ir --out $(POWER_OUT)/top_$*
+
+# the three loads side by side, each level's runs from scratch
+power-runs:
+	rm -rf $(POWER_OUT)
+	$(MAKE) -j3 $(foreach load,$(POWER_LOADS),$(POWER_OUT)/top_$(load)/report.json)
+
+power-loads: power-runs
+	$(MAKE) check-power

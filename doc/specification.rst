@@ -338,6 +338,8 @@ Power is taken from the activity of three bench runs over the window that each o
 
 A scoring window opens once every active cluster has started and closes at the last refused give-back probe of the first cluster to finish its last block, so that no active cluster waits inside it. The host's refills and result reads fall inside the window, as in sustained use.
 
+The idle and one-cluster runs are variants of both sign-off configurations (``-D load=idle`` and ``-D load=one_cluster``). The top's variant names the cluster's run of the same load (``-D cluster_run=``), so that every cluster instance carries that run's power and idle clusters never carry full-load power. In the one-cluster run cluster 0 scores and the other three wait for a block, as all four do in the idle run. The command gives every copy of a block one figure, so the top's one-cluster run carries the busy cluster four times. Its drop is therefore an upper bound, and the chip's power for that load is summed from the levels: the top's own cells, one busy cluster and three idle ones. The idle and one-cluster limits apply to standard-cell power on the same basis as full load (final netlists, extracted parasitics, TT, activity of each run's power window).
+
 Test
 ----
 

@@ -39,14 +39,18 @@ set ::clock_tree_built 1
 read_sdc constraints/pcc_top.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/pcc_top/clock_ports.tcl
-detailed_placement
-estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency -include_internal_latency -scenes slow
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# late port registers are moved once the repairs have settled the tree's
+# loads, and the paths into them repaired again
+source flow/pcc_top/clock_ports.tcl
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -66,7 +66,54 @@ dict for {leaf_name members} $late {
     if {![string match clk* [$source getName]] || [$source findITerm A] eq "NULL"} break
     set net [[$source findITerm A] getNet]
   }
-  if {$best_net eq "NULL"} continue
+
+  # a leaf of a branch behind a clock gate: the gate itself is fed earlier,
+  # which moves its whole branch
+  set gate NULL
+  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set gate $source
+      break
+    }
+    if {![string match clk* [$source getName]] || [$source findITerm A] eq "NULL"} break
+    set driver [[[$source findITerm A] getNet] getFirstOutput]
+  }
+  if {$best_net eq "NULL" && $gate ne "NULL"} {
+    set gate_net [[$gate findITerm CLK] getNet]
+    set lateness $best_error
+    set net $gate_net
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      if {![string match clk* [$source getName]] || [$source findITerm A] eq "NULL"} break
+      set net [[$source findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
+      set gain [expr {[pin_arrival $gate CLK] - [pin_arrival [$driver getInst] Y]}]
+      set error [expr {abs($lateness - $gain)}]
+      if {$error < $best_error - 10} {
+        set best_net $net
+        set best_gain $gain
+        set best_error $error
+      }
+    }
+    if {$best_net ne "NULL"} {
+      set clock_input [$gate findITerm CLK]
+      $clock_input disconnect
+      $clock_input connect $best_net
+      utl::info FLW 83 [format "clock: gate %s of %d late port registers fed from %s, %.0f ps earlier" \
+        [$gate getName] [llength $members] [$best_net getName] $best_gain]
+      incr retapped
+      continue
+    }
+  }
+  if {$best_net eq "NULL"} {
+    utl::info FLW 84 [format "clock: %d late port registers of %s keep their leaf" [llength $members] $leaf_name]
+    continue
+  }
 
   # the new leaf stands at the centre of its registers
   set xs {}
