@@ -1,13 +1,17 @@
 #!/bin/sh
 # runs an ECO script up to three times; after a stop on a pin without
-# access point (DRT-1231) the pin goes on the list that the next attempt
-# routes again
+# access point (DRT-1231) the pin goes on the list whose nets the next
+# attempt routes again, and the third attempt routes every signal net again
+# on its guides
 script=$1
 build=$2
 log=$build/eco.log
 pins=$build/eco_access_pins.txt
 rm -f "$pins"
 for attempt in 1 2 3; do
+  if [ $attempt -eq 3 ]; then
+    export ECO_REROUTE_ALL=1
+  fi
   if openroad -no_init -no_splash -exit "$script" > "$log" 2>&1; then
     exit 0
   fi

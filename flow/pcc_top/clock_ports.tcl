@@ -1,11 +1,13 @@
 # port registers whose clock arrives well after the mean of all port
 # registers get a leaf of their own, fed from the level of their branch that
-# brings them nearest the mean. the branch is never left above a clock
-# gate, and a gate's output takes no new load. the ungated port registers
-# in the spine came 100 ps after the mean on the leaves that clock_spread
-# feeds through a repeater. feeding 120 gated registers from their gates'
-# outputs as well slowed the gated trees, and hold repair ran out of
-# buffers.
+# brings them nearest the mean, or their clock gate is fed from an earlier
+# level. the tree's own buffers and its delay buffers are the levels, and a
+# gate's output takes no new load. the ungated port registers in the spine
+# came 100 ps after the mean on the leaves that clock_spread feeds through a
+# repeater, and small gated groups of AXI response registers 90 ps after it
+# behind the delay buffers of their gate's branch. feeding 120 gated
+# registers from their gates' outputs as well slowed the gated trees, and
+# hold repair ran out of buffers.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -34,7 +36,7 @@ utl::info FLW 80 [format "clock: %d port registers, mean arrival %.1f ps" [lleng
 set late [dict create]
 foreach entry $registers {
   lassign $entry inst arrival
-  if {$arrival - $mean < 50} continue
+  if {$arrival - $mean < 35} continue
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Y"} continue
   dict lappend late [[$driver getInst] getName] [list $inst $arrival]
@@ -59,11 +61,11 @@ dict for {leaf_name members} $late {
     if {$driver eq "NULL"} break
     set source [$driver getInst]
     set estimate [expr {[pin_arrival $source [[$driver getMTerm] getName]] + $leaf_delay + $wire}]
-    if {[string match clk* [$source getName]] && abs($estimate - $mean) < $best_error - 10} {
+    if {[string match BUF* [[$source getMaster] getName]] && abs($estimate - $mean) < $best_error - 10} {
       set best_net $net
       set best_error [expr {abs($estimate - $mean)}]
     }
-    if {![string match clk* [$source getName]] || [$source findITerm A] eq "NULL"} break
+    if {![string match BUF* [[$source getMaster] getName]] || [$source findITerm A] eq "NULL"} break
     set net [[$source findITerm A] getNet]
   }
 
@@ -77,7 +79,7 @@ dict for {leaf_name members} $late {
       set gate $source
       break
     }
-    if {![string match clk* [$source getName]] || [$source findITerm A] eq "NULL"} break
+    if {![string match BUF* [[$source getMaster] getName]] || [$source findITerm A] eq "NULL"} break
     set driver [[[$source findITerm A] getNet] getFirstOutput]
   }
   if {$best_net eq "NULL" && $gate ne "NULL"} {
@@ -88,10 +90,10 @@ dict for {leaf_name members} $late {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
       set source [$driver getInst]
-      if {![string match clk* [$source getName]] || [$source findITerm A] eq "NULL"} break
+      if {![string match BUF* [[$source getMaster] getName]] || [$source findITerm A] eq "NULL"} break
       set net [[$source findITerm A] getNet]
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} break
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
       set gain [expr {[pin_arrival $gate CLK] - [pin_arrival [$driver getInst] Y]}]
       set error [expr {abs($lateness - $gain)}]
       if {$error < $best_error - 10} {

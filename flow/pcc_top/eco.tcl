@@ -126,6 +126,15 @@ if {[file exists $access_file]} {
   }
   close $handle
 }
+
+# the last attempt routes every signal net again on its guides
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 utl::info FLW 91 "eco: $moved cells new, moved or resized; $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
