@@ -151,6 +151,8 @@ Accepted accesses and their responses
 
 Each beat of a cluster region becomes one or two 64-bit host accesses (the low half ``addr[3]=0`` and the high half). A write sends only the halves whose strobes are not all zero, except that a microcode write always sends both halves. Each access can fail by the rules of the host port below. A write burst answers ``SLVERR`` if any of its accesses failed, else ``OKAY``; the accesses that did not fail take effect. A read beat answers ``SLVERR`` if either of its accesses failed, and a failed half reads as zero.
 
+The slave holds up to two write beats: the one whose accesses are being sent and one behind it. ``s_axi_wready`` is high while the second place is free, so a write burst into a cluster that is not stalling its queue moves one host access a cycle, a beat every two cycles.
+
 A microcode beat carries one whole 128-bit word: the low half is sent first and the high half second, marked with ``host_last``. A microcode write whose 16 strobes are not all 1 is refused by the cluster and changes nothing.
 
 Each beat of the parameter store covers four words, two per bank. A write of a whole word (four strobes) replaces it with new check bits. A write of part of a word is a read-modify-write: a single-bit error in the old word is corrected and counted first; a double error fails the write (``SLVERR``), counts it and leaves the word unchanged. A read corrects and counts a single-bit error; on a double error it counts it, sets ``IRQ_STATUS[1]``, returns the stored data bits and answers ``SLVERR`` for that beat. A read never writes the corrected word back.

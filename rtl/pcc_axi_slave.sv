@@ -118,6 +118,11 @@ module pcc_axi_slave (
   logic [15:0]  w_strb;
   logic         w_last;
   logic         w_accept;
+  logic         w_free;
+  logic         next_full;
+  logic [127:0] next_data;
+  logic [15:0]  next_strb;
+  logic         next_last;
 
   logic         take_write;
   logic         take_read;
@@ -331,14 +336,19 @@ module pcc_axi_slave (
     end
   end
 
-  // write data, one beat buffered; the next beat is taken in the cycle that
-  // the buffered one finishes, so a burst into an idle cluster moves one
-  // host access a cycle
-  assign s_axi_wready = w_open && (!w_full || write_beat_done) && rst_n;
+  // write data: the beat being sent and one more behind it, so that a burst
+  // into an idle cluster moves one host access a cycle while s_axi_wready
+  // stays a register output
+  assign s_axi_wready = w_open && !next_full && rst_n;
   assign w_accept = s_axi_wvalid && s_axi_wready;
+  assign w_free = !w_full || write_beat_done;
 
   always_ff @(posedge clk) begin
-    if (w_accept) begin
+    if (w_free && next_full) begin
+      w_data <= next_data;
+      w_strb <= next_strb;
+      w_last <= next_last;
+    end else if (w_free && w_accept) begin
       w_data <= s_axi_wdata;
       w_strb <= s_axi_wstrb;
       w_last <= s_axi_wlast;
@@ -346,9 +356,18 @@ module pcc_axi_slave (
   end
 
   always_ff @(posedge clk) begin
+    if (!w_free && w_accept) begin
+      next_data <= s_axi_wdata;
+      next_strb <= s_axi_wstrb;
+      next_last <= s_axi_wlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_open <= 1'b0;
       w_full <= 1'b0;
+      next_full <= 1'b0;
       write_drained <= 1'b0;
     end else begin
       if ((state == SETUP) && burst_write) begin
@@ -356,10 +375,13 @@ module pcc_axi_slave (
       end else if (w_accept && s_axi_wlast) begin
         w_open <= 1'b0;
       end
-      if (w_accept) begin
-        w_full <= 1'b1;
-      end else if (write_beat_done) begin
-        w_full <= 1'b0;
+      if (w_free) begin
+        w_full <= next_full || w_accept;
+      end
+      if (w_free) begin
+        next_full <= 1'b0;
+      end else if (w_accept) begin
+        next_full <= 1'b1;
       end
       if (state == SETUP) begin
         write_drained <= 1'b0;

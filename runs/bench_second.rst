@@ -18,12 +18,12 @@ The five-credit arbiter and three-entry request queue (commit 253339d) were then
 
 The credit loop now allows one access per cycle, and the fan-out, which does not pass through the AXI slave, reloads 512 words in 544 cycles instead of 671. A stream of AXI writes still reaches the host port at two accesses in three cycles, so the specification's rate of one access per cycle holds for the arbiter but not yet for AXI writes. Reaching it needs the slave to take the next write beat in the cycle in which the current one finishes.
 
-The slave now raises ``s_axi_wready`` in the cycle in which the buffered beat's last access is accepted, so the next beat is loaded at the same edge. ``signoff run signoff/pcc_top.toml --only lock,design,bench`` then passed 15 of 15 bench items and the run prints::
+The slave first raised ``s_axi_wready`` in the cycle in which the buffered beat's last access was accepted. The bench then gave one access a cycle, but ``s_axi_wready`` depended on that acceptance through about 16 gates, and the top's placement missed the 560 ps output budget by 256 ps on it (``u_axi_slave.page[0]`` to ``s_axi_wready``, slow corner). The slave now holds a second beat behind the one being sent, so ``s_axi_wready`` is again a register output (``w_open`` and the second buffer's full flag), and the buffered beat is refilled from the second one in the cycle in which it finishes. ``signoff run signoff/pcc_top.toml --only lock,design,bench`` passed 15 of 15 bench items, and the run prints::
 
   FIGURE host_accesses_per_cycle 1.000
   [11430.625 ns] host port of cluster 0: 446 accesses in 446 cycles, 1.000 cycles per access
 
-An AXI write stream into a quiet cluster now moves one host access a cycle, as the credit loop allows. ``s_axi_wready`` depends on that acceptance through logic, not only on a register, which the AXI protocol allows because it does not depend on ``s_axi_wvalid``.
+An AXI write stream into a quiet cluster now moves one host access a cycle, as the credit loop allows. The second buffer costs 145 flops at the top.
 
 Power windows
 -------------

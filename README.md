@@ -17,7 +17,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.121% (VDD) and 0.175% (VSS); top 1.03% (VDD) and 1.04% (VSS) with each cluster at its own 25.03 mW, so 1.15% and 1.22% through both levels, 1.44% and 1.52% at 1.25 times that power (3% allowed; estimates on the typical-only SRAM model) | `signoff run` ir, `make power-loads` |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
 | parameter reload | reported | 544 cycles for a 512-word fan-out (671 with four host credits) | bench run `test=flags` |
-| host rate into one cluster | one access per cycle into a cluster that is not stalling | 1.0 access per cycle for an AXI write stream (0.667 on the frozen RTL, where the AXI slave took one 128-bit beat in three cycles) | bench run `test=workload`, `runs/bench_second.rst` |
+| host rate into one cluster | one access per cycle into a cluster that is not stalling | 1.0 access per cycle for an AXI write stream (0.667 on the frozen RTL, where the AXI slave buffered one 128-bit beat and took one in three cycles; it now holds two) | bench run `test=workload`, `runs/bench_second.rst` |
 | cells per cluster | about 24,000; sign-off plans 48,000 and allows 72,000 | 24,575 by sign-off's count, buffers and ties aside (24,582 by the flow's), FMA_UNITS = 2 | synthesis, sign-off `size` |
 | top's own cells | about 14,000 (restated 9,200); sign-off plans 28,000 and allows 42,000 | 9,019 by sign-off's count, buffers and ties aside (9,025 by the flow's) | synthesis, sign-off `size` |
 | power at full load | reported | cluster 25.03 mW at TT on the workload, of which the SRAMs about 19.2 mW; chip 113.68 mW with each cluster at its own figure | `signoff run` power |
