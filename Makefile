@@ -35,10 +35,19 @@ early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb
 	signoff run signoff/pcc_top.toml --early $(TOP_BUILD)/place.odb --out $(SIGNOFF_OUT)/early_top
 
 # every level to GDS, the cluster first, then the sign-off command and the
-# project's own checks
-signoff: final-cluster abstract-routed-cluster final-top
-	signoff run signoff/pcc_cluster.toml
-	signoff run signoff/pcc_top.toml
+# project's own checks. the cluster is judged while the top is built, and
+# the top's run reads the cluster's report. SIGNOFF_FLAGS=--record writes
+# the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+build/signoff/pcc_cluster/report.json: $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/abstract/routed.stamp
+	signoff run signoff/pcc_cluster.toml $(SIGNOFF_FLAGS)
+
+build/signoff/pcc_top/report.json: $(TOP_BUILD)/final.gds build/signoff/pcc_cluster/report.json
+	signoff run signoff/pcc_top.toml $(SIGNOFF_FLAGS)
+
+signoff:
+	$(MAKE) -j2 build/signoff/pcc_top/report.json
 	$(MAKE) -k -j3 power-runs $(OWN_CHECKS_BUT_POWER) XCHECK_VIEWS="rtl synth final"; \
 	  status=$$?; $(MAKE) check-power && exit $$status
 
