@@ -74,6 +74,7 @@ global_connect
 # every net whose pins changed or whose cells moved is routed again
 set rerouted 0
 set moved 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set fresh [expr {![dict exists $before $name]}]
@@ -82,6 +83,7 @@ foreach inst [$block getInsts] {
     if {[$inst getLocation] eq $location && [[$inst getMaster] getName] eq $master} continue
   }
   incr moved
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -102,6 +104,48 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+
+# the new cells are legalized into the gaps between locked ones, and a
+# neighbour's old wires can then block every access point of its pins: the
+# router stopped so (DRT-1231) on a first-stage through-bus register among
+# the hold buffers of its input. the nets of every cell that abuts a
+# changed one, or stands within 0.5 um of it, are routed again too.
+set reach [ord::microns_to_dbu 0.5]
+set bucket_size [ord::microns_to_dbu 5.0]
+set buckets [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $box
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket_size}]
+  set row [expr {[$box yMin] / $bucket_size}]
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $buckets "[expr {$column + $dx}],[expr {$row + $dy}]"]} continue
+      foreach other [dict get $buckets "[expr {$column + $dx}],[expr {$row + $dy}]"] {
+        if {[$box xMin] <= [$other xMax] + $reach && [$other xMin] <= [$box xMax] + $reach
+            && [$box yMin] <= [$other yMax] + $reach && [$other yMin] <= [$box yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {!$near} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 95 "eco: $neighbours cells beside the changed ones have their nets routed again"
 
 # the router can stop on a pin of an untouched net that has lost every
 # access point (DRT-1231); the attempt after such a stop routes those nets

@@ -58,8 +58,8 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at each level and the own checks |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) from the final databases into `build/handoff/`, each read back once; `doc/integration.rst` describes them |
 | `make power-loads` | sign-off's `power` and `ir` for the idle, one-cluster and full-load runs at both levels (`make power-runs`, into `POWER_OUT`), then the table of the three loads with the ratios and the drop at 1.25 times full load (`make check-power`) |
-| `make eco-top` | the top's post-route repair of slew, setup and hold with the changed nets routed again; not yet part of `make signoff` |
-| `make proof` | the k-induction proof that the cluster's host request queue never holds four entries (SymbiYosys) |
+| `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, retried after a stop on a pin without access point; part of `make signoff` |
+| `make proof` | the k-induction proof on the top's host arbiter and the cluster's host interface together: at most three queued requests with five credits, and no credit stall while the queue does not stall (SymbiYosys) |
 
 A full build took three hours and twenty minutes on 8 threads in the clean build: both levels to placement and the cluster to GDS and views in 56 minutes (41 of them detailed routing), the top's tree, routing and GDS in 70 minutes (56 of detailed routing), sign-off in 11 minutes for the cluster and 26 for the top, and the own checks in 39.
 
