@@ -44,4 +44,13 @@ On the earlier clean build the ECO's detailed route stopped in its second pass::
 
 The flop sits at (156.438, 183.870) um in the densest rows of the top: within 2.5 um to either side and two rows above and below, the routed database holds 49 other cells, 33 of them hold buffers of the ``cam_in_data`` inputs. The ECO adds hold buffers to exactly these inputs and legalizes them into the few gaps around the first-stage registers, and its own net (``net4790``) was not among those it routed again. The run was repeated this session on the same routed database with the same result (attempt 1 below).
 
-The stage now runs through ``flow/common/eco_attempts.sh``: when the router stops with DRT-1231, the pin goes on a list and the next attempt routes that pin's net again as well; the third attempt routes every signal net again on its guides. ``make signoff`` builds ``eco.odb`` between ``route.odb`` and the repair and final stages.
+The new cells are legalized into the gaps between locked cells, and a neighbour's old wires, laid for its pins' earlier access points, can then leave one of its pins with none. The ECO therefore routes again the nets of every cell that abuts a changed one or stands within 0.5 um of it, as well as the changed nets. On the earlier routed database, a trial with a reach of 1.5 um (5,435 neighbours, 7,695 nets routed again, against 281 before) passed the start of the second pass, where the plain ECO had stopped, and was 30% through that pass without a stop when it was ended to free the machine for the clean build::
+
+  [INFO FLW-0095] eco: 5435 cells beside the changed ones have their nets routed again
+  [INFO FLW-0091] eco: 279 cells new, moved or resized; 7695 nets to route again
+  [INFO DRT-0195] Start 2nd optimization iteration.
+      Completing 30% with 893 violations.
+
+The flow uses 0.5 um, which takes in the abutting cells and the rows directly above and below, to keep the detailed route short; that reach was not tried on the earlier database.
+
+The stage runs through ``flow/common/eco_attempts.sh``: when the router stops with DRT-1231, the pin goes on a list and the next attempt routes that pin's net again as well; the third attempt routes every signal net again on its guides. ``make signoff`` builds ``eco.odb`` between ``route.odb`` and the repair and final stages.

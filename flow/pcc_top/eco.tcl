@@ -2,12 +2,19 @@ source flow/pcc_top/setup.tcl
 read_db $build/route.odb
 design_settings
 set ::clock_tree_built 1
-read_sdc constraints/pcc_top.func.sdc
-set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
 # extraction drops the router's patches from the database, so the routed
-# top is extracted in a session of its own (eco_extract.tcl)
+# top is extracted in a session of its own (eco_extract.tcl). the SDC is
+# read on the extracted parasitics, since its port budgets count from the
+# register nearest the mean clock arrival, which sign-off finds on them;
+# read before them, it chose a register 32 ps earlier. the SPEF is read
+# again after the SDC, whose loads would otherwise be timed wrongly.
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_source.spef
+}
+read_sdc constraints/pcc_top.func.sdc
+set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $build/eco_source.spef
 }
@@ -50,7 +57,10 @@ foreach inst [$block getInsts] {
 # slew, setup and hold on the extracted parasitics; the margins cover the
 # difference between this session's timing and sign-off's
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# the changed nets are routed again after this repair, and eight wires
+# across the store SRAMs came out up to 150 ps over the limit with a margin
+# of 10%
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
 foreach inst [$block getInsts] {
