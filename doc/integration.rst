@@ -3,7 +3,7 @@ Flageolet-PCC integration notes
 
 Flageolet-PCC is delivered to the chip as one hard block, ``pcc_top``, placed once. The block already contains its four clusters (``pcc_cluster``, placed as ``u_cluster0`` to ``u_cluster3``) and its two parameter-store SRAMs, so the chip sees a single abstract, a single timing model per corner and a single layout. The cluster views are delivered beside the top's for the top's own netlist and for checks that descend into the block. The ports, registers and protocols are given in the interface document and the clocking and reset rules in the specification. This document gives what the chip needs to place, power, route, clock, constrain and test the block.
 
-Figures marked "hand-off" come from ``make handoff`` on the final databases of the clean build (``runs/handoff.rst``). Sign-off figures come from ``signoff run`` on the same build, and flow figures from the final stage of that build (``runs/backend_fourth.rst``).
+Figures marked "hand-off" come from ``make handoff`` on the final databases of the clean build of commit d3c0efc, whose top passed through the post-route ECO stage (``runs/handoff.rst``). Sign-off figures come from ``signoff run`` on the same build, and flow figures from the final stage of that build.
 
 Outline and pins
 ----------------
@@ -57,16 +57,16 @@ The IR check assumed bumps on a 50 um grid centred on the die (181.008, 124.470 
      - value
      - source
    * - static drop at full load, top
-     - 1.03% (VDD), 1.04% (VSS)
+     - 1.08% (VDD), 1.09% (VSS)
      - sign-off ``ir``
    * - static drop at full load, cluster
-     - 0.121% (VDD), 0.175% (VSS)
+     - 0.202% (VDD), 0.219% (VSS)
      - sign-off ``ir``
    * - drop through both levels
-     - about 1.2% (specification limit 3% at 1.25 times the workload power)
+     - about 1.3% (specification limit 3% at 1.25 times the workload power)
      - sum of the two
    * - power at full load, TT
-     - 113.68 mW for the block, 25.03 mW per cluster
+     - 118.6 mW for the block, 26.2 mW per cluster
      - sign-off ``power``
 
 The drop and power figures use the SRAM's single typical timing and power model at every corner, and the specified SRAM access power added to it, so they are estimates.
@@ -90,15 +90,15 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - 10 ns
-     - SS 265.8 to 759.4 ps, TT 199.3 to 552.8 ps, FF 153.1 to 432.2 ps
+     - SS 226.7 to 751.7 ps, TT 172.7 to 535.9 ps, FF 140.2 to 416.8 ps
    * - ``pclk``
      - 10 ns
      - 10 ns
-     - SS 246.9 to 291.0 ps, TT 186.8 to 219.1 ps, FF 150.2 to 176.0 ps
+     - SS 236.6 to 277.0 ps, TT 178.3 to 208.3 ps, FF 143.3 to 167.0 ps
 
-``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 243 to 352 ps (SS) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. With the constraints' ``BUFx4_ASAP7_75t_R`` in front of ``clk`` the flow's final stage read 284.7 to 781.1 ps at SS. The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
+``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 247.7 to 381.5 ps (SS) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. With the constraints' ``BUFx4_ASAP7_75t_R`` in front of ``clk`` the flow's final stage read 247.0 to 775.1 ps at SS. The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
 
-The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` (``u_host_arb3.order[4]`` for ``clk`` and ``u_apb_regs.apb_prdata[25]`` for ``pclk``). That register is found on the extracted parasitics. The flow's final stage found it on route estimates (``u_axi_slave.beat_addr[10]``) and read 3.4 ps more setup slack and 3.1 ps less hold slack on the port paths, so the chip should use the hand-off SDC. Port-register skew against the mean was 68.6 ps at SS on 15 of 906 port registers at sign-off, above the specification's 62.5 ps (see the limitations).
+The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` in ``func`` (``u_axi_slave.refused`` for ``clk`` and ``u_apb_regs.hold_addr[2]`` for ``pclk``). That register is found on the extracted parasitics. The flow's final stage reads its SDC before the parasitics and took ``u_thru_pipe.stage1_data[102]``, whose clock arrives 31.7 ps earlier, so it read -6.0 ps on the worst input path where the hand-off SDC reads -37.7 ps. Sign-off read -38.4 ps on the same path, so the chip should use the hand-off SDC. At sign-off the port registers of ``clk`` stood at most 48.8 ps from their mean arrival at SS (1,050 registers, worst ``u_axi_slave.s_axi_rdata[98]`` at 604.5 ps against a mean of 653.3 ps), within the specification's 62.5 ps.
 
 Timing budgets
 --------------
@@ -172,7 +172,7 @@ Resets
 Scan
 ----
 
-Full scan uses mux-D flops. The block has nine chains, all of them flushed through the final netlists of both levels with no SRAM enabled (``make check-scan`` on the clean build, ``runs/own_checks.rst``).
+Full scan uses mux-D flops. The block has nine chains. Their lengths below are traced through the hand-off netlists. The chains were flushed through the final netlists of both levels with no SRAM enabled on the earlier clean build (``make check-scan``, ``runs/own_checks.rst``), and the flush has not been repeated on this build.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ Full scan uses mux-D flops. The block has nine chains, all of them flushed throu
      - path and length
    * - ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7
      - ``clk``
-     - chain k of ``u_cluster0``, ``u_cluster1``, ``u_cluster2``, ``u_cluster3`` (at most 318 flops each), then a top segment; 1,590 flops for k = 0 to 6 and 1,578 for k = 7
+     - chain k of ``u_cluster0``, ``u_cluster1``, ``u_cluster2``, ``u_cluster3`` (306 flops each, 305 for k = 7), then a top segment of 335 flops (333 for k = 7); 1,559 flops for k = 0 to 6 and 1,553 for k = 7
    * - ``scan_in[8]`` to ``scan_out[8]``
      - ``pclk``
      - the APB domain, 68 flops
@@ -242,21 +242,16 @@ The block is not signed off. Every open item of ``signoff/pending`` applies to t
 
    * - item
      - figure and cause
-   * - ``pcc_top`` hold
-     - -5.8 ps at FF on 19 endpoints (36.9 ps in all) in both modes, worst ``cam_in_data[41]`` to ``u_thru_pipe.stage1_data[41]``. The last hold repair works on global-route estimates, and the post-route repair stage is not yet in the flow because its detailed route stopped on a pin without access (DRT-1231). The hand-off SDC reads -4.6 ps on the same database. The worst path starts at a through-bus input.
+   * - ``pcc_top`` setup
+     - -38.4 ps at SS in ``func`` on 7 endpoints (185.5 ps in all), ``scan_in[7]`` to ``u_cluster0/scan_in[7]`` and six more scan inputs of cluster 0. The post-route ECO judged these paths against a port-budget register found before extraction, 32 ps earlier than the one sign-off finds, and stopped at -1.7 ps by its own count. The hand-off SDC reads -37.7 ps on the same paths.
    * - ``pcc_top`` slew
-     - 14 pins over 250 ps at SS, worst 385.1 ps (``_11445_/A1``, driven by ``u_axi_slave.ar_addr[2]``), for the same reason.
-   * - ``pcc_top`` clock-pin slew
-     - 71.0 ps at TT on 1 of 2,616 clock pins (``u_axi_slave.ar_addr[2]``), against 60 ps.
-   * - ``pcc_top`` port-register skew
-     - 68.6 ps at SS on 15 of 906 port registers, worst ``u_axi_slave.collect_low[58]`` at 721 ps against a mean of 652 ps, against 62.5 ps.
-   * - flat timing
-     - Across both levels at SS in ``func``, ``scan_in[6]`` to cluster 0's first scan flop misses setup by 9.1 ps, which the top's run on the cluster's timing view meets (the view underrates a 155 ps input slew). Hold at FF misses by 3.5 ps on the top's own paths read across both levels.
+     - 8 pins over their limit at SS, worst ``wire2353/A`` at 400.6 ps (an ``INVx3`` drives it 75 um across the store SRAMs), then ``wire1113/A`` at 394.0 ps, and ``u_cluster0/scan_in[7]`` at 62.1 ps against the cluster view's 60 ps. The ECO repaired slew with a 10% margin before it routed its changed nets again.
 
 Further limits of the views:
 
+- Flat timing across both levels (``make check-flat``) and the scan flush (``make check-scan``) have not been run on this build.
 - The SRAMs are the kit's abstract macros. Their cells are empty in the GDS, their single Liberty view is typical and is used at every corner with a 10% derate, so every timing and power figure through them is an estimate. Their Liberty has no supply pins, and linking the LVS netlist reports the SRAMs' ``VDD`` and ``VSS`` connections as unknown ports (14 warnings in the cluster, 4 at the top).
-- DRC at sign-off judged 185 of 925 windows of the top and left 311,928 markers in 17 rules that stock blocks of the kit also break unjudged.
+- DRC at sign-off judged 185 of 925 windows of the top and left 316,143 markers in 16 rules that stock blocks of the kit also break unjudged.
 - The supply pins of the top exist only in the abstract and the LVS netlist, as described under power. The timing models have no ``pg_pin`` groups: the cluster's lists ``VDD`` and ``VSS`` as plain inputs without arcs, and the top's has no supply pins.
-- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,228 endpoints of the top and 4,252 of the cluster without a timing check. In the cluster 2,454 of them are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. The cause is not traced, so the shift timing of the chains is not shown by these views.
+- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,361 endpoints of the top and 4,159 of the cluster without a timing check. Of these, 2,652 at the top and 2,361 in the cluster are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. The cause is not traced, so the shift timing of the chains is not shown by these views.
 - The kit has no metal fill rules, so the GDS holds fill cells but no metal fill.

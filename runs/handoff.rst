@@ -1,7 +1,14 @@
 Hand-off views on the clean build
 =================================
 
-``make handoff`` ran once on copies of the final databases of the clean build (``backend_fourth.rst``, commit 08cd9f2), not on a build of the current commit. The flow's stages were kept from being made again with ``make -o`` on both final databases, both GDS files and the cluster's view stamp. The run took 10 minutes 9 seconds on 4 threads on a shared machine: ten OpenROAD sessions for the views (three corners and two modes at each level) and four read-back sessions, then two GDS reads in KLayout. The verdict lines were ``HANDOFF PASS`` for all six. After the make target was simplified, a second run with the views up to date made only the read-back, in 3 minutes 33 seconds, with the same figures.
+``make handoff`` ran once on the clean build of commit d3c0efc (``Top ECO: the nets of cells beside the new and changed ones are routed again as well``), after ``make signoff`` had written both final databases and both GDS files and while it ran sign-off on the top. ``make -n handoff`` listed no flow stage beforehand, so the run wrote only ``build/handoff``. In this build the top's final database comes from the post-route ECO stage, which routed its changes in the first attempt::
+
+  [INFO FLW-0090] eco: routed WNS -50.3 ps, hold -7.5 ps
+  [INFO FLW-0091] eco: 52 cells new, moved or resized; 1092 nets to route again
+  [INFO FLW-0081] routed, after 3 threshold swaps: WNS -6.0 ps, hold 7.2 ps
+  [INFO FLW-0072] route: WNS -6.0 ps, TNS -10.8 ps, hold 7.2 ps, 0 DRC markers
+
+The run took 11 minutes 25 seconds on 4 threads on a shared machine: ten OpenROAD sessions for the views (three corners and two modes at each level), four read-back sessions and two GDS reads in KLayout. All six verdict lines were ``HANDOFF PASS``.
 
 Views
 -----
@@ -15,40 +22,40 @@ Views
      - ``pcc_top``
      - made by
    * - GDS with fill cells
-     - 60.8 MB
-     - 125.5 MB
+     - 60.9 MB
+     - 127.9 MB
      - copy of the flow's GDS
    * - abstract LEF
      - 35.6 kB
      - 166.3 kB
      - ``write_abstract_lef``
    * - Liberty, SS, TT and FF
-     - 164 kB each
+     - 166 to 167 kB each
      - 805 to 809 kB each
      - ``write_timing_model``
    * - netlist, logic only
      - 3.4 MB
-     - 2.0 MB
+     - 2.3 MB
      - ``write_verilog -remove_cells``
    * - netlist for LVS
-     - 17.1 MB
-     - 32.9 MB
+     - 17.2 MB
+     - 32.6 MB
      - ``write_verilog -include_pwr_gnd``
    * - SPEF (one RC corner)
-     - 64.4 MB
-     - 42.3 MB
+     - 64.5 MB
+     - 46.4 MB
      - copy of the flow's extraction
    * - SDC, ``func`` and ``shift``
-     - 95 and 89 kB
-     - 430 and 435 kB
+     - 89 and 86 kB
+     - 427 and 441 kB
      - ``write_sdc``
 
-The cluster's abstract and Liberty came out identical to the flow's views of the routed cluster. The top's database has no supply terminals, so the view session makes ``VDD`` and ``VSS`` pins from the top's M9 straps before it writes the abstract and the LVS netlist. The database is not written back.
+The cluster's abstract and its three timing models are byte for byte the flow's views of the routed cluster, which the top was built on. As before, the view session gives the top ``VDD`` and ``VSS`` pins from its M9 straps before it writes the abstract and the LVS netlist, and does not write the database back.
 
 Read-back
 ---------
 
-Each level's abstract and timing models were read into OpenROAD with the kit's LEF and Liberty, and its netlist was linked against them. The top's netlists were linked against the cluster's hand-off abstract and timing models. The logic netlist was timed with the SPEF and the ``func`` SDC, and the LVS netlist with the SPEF and the ``shift`` SDC. KLayout read each GDS.
+Each level's abstract and timing models were read into OpenROAD with the kit's LEF and Liberty, and its netlist was linked against them. The top's netlists were linked against the cluster's hand-off views. The logic netlist was timed with the SPEF and the ``func`` SDC, the LVS netlist with the SPEF and the ``shift`` SDC. KLayout read each GDS.
 
 .. list-table::
    :header-rows: 1
@@ -64,38 +71,45 @@ Each level's abstract and timing models were read into OpenROAD with the kit's L
      - 206 signal pins as in the abstract, 110 setup, 110 hold, 89 clock-to-output and 2 clock-tree arcs
      - 1,006 signal pins as in the abstract, 529 setup, 527 hold, 455 clock-to-output and 4 clock-tree arcs
    * - logic netlist
-     - 29,873 instances of 112 masters, all with timing views, ports as the abstract
-     - 19,496 instances of 129 masters, the four clusters on the hand-off views, ports as the abstract
+     - 29,304 instances of 112 masters, all with timing views, ports as the abstract
+     - 22,835 instances of 140 masters, the four clusters on the hand-off views, ports as the abstract
    * - LVS netlist
-     - 230,766 instances, 200,893 of them fill and tap cells, VDD and VSS ports
-     - 494,427 instances, 474,931 of them fill and tap cells, VDD and VSS ports
+     - 232,893 instances, 203,589 of them fill and tap cells, VDD and VSS ports
+     - 487,851 instances, 465,016 of them fill and tap cells, VDD and VSS ports
    * - SPEF
-     - 0 loaded drivers without parasitics (214 drivers without load)
-     - 0 loaded drivers without parasitics (256 drivers without load)
+     - 0 loaded drivers without parasitics (220 drivers without load)
+     - 0 loaded drivers without parasitics (268 drivers without load)
    * - SDC
-     - ``func``: 0 unconstrained endpoints; ``shift``: 4,252
-     - ``func``: 0 unconstrained endpoints; ``shift``: 4,228
+     - ``func``: 0 unconstrained endpoints; ``shift``: 4,159
+     - ``func``: 0 unconstrained endpoints; ``shift``: 4,361
    * - GDS
      - one top cell, extent equal to the abstract, 133 cells, the three SRAM cells empty
-     - one top cell, extent equal to the abstract, 175 cells, the four SRAM cells empty
+     - one top cell, extent equal to the abstract, 181 cells, the four SRAM cells empty
 
 .. code-block:: text
 
-   sta pcc_cluster func slow: setup 10.4 ps, hold 35.4 ps
-   sta pcc_cluster func fast: setup 207.1 ps, hold 3.7 ps
-   sta pcc_top func slow: setup 3.6 ps, hold 12.7 ps
-   sta pcc_top func fast: setup 194.9 ps, hold -4.6 ps
-   sta pcc_top shift slow: setup 1072.6 ps, hold 71.2 ps
-   HANDOFF PASS pcc_top physical
+   sta pcc_cluster func slow: setup 10.3 ps, hold 39.1 ps
+   sta pcc_cluster func fast: setup 229.2 ps, hold 10.3 ps
+   sta pcc_top func slow: setup -37.7 ps, hold 19.8 ps
+   sta pcc_top func fast: setup 176.9 ps, hold 7.2 ps
+   sta pcc_top shift slow: setup 1066.8 ps, hold 76.5 ps
+   HANDOFF PASS pcc_top logic
 
-The drivers without load are unread inputs and the clock tree's dummy loads, whose nets the extraction leaves out. Linking the LVS netlists gave 14 warnings in the cluster and 4 at the top (STA-0201, ``port VDD not found``) on the SRAMs, whose Liberty has no supply pins.
+Linking the LVS netlists again gave 14 warnings in the cluster and 4 at the top (STA-0201, ``port VDD not found``) on the SRAMs, whose Liberty has no supply pins.
 
 Findings
 --------
 
-The first read-back failed on the cluster: its timing models have 208 pins against the abstract's 206, because ``write_timing_model`` lists ``VDD`` and ``VSS`` as plain inputs. The top's models have no supply pins. The check now counts the supply pins of a model apart from its signal pins.
+The top misses setup at SS on the hand-off SDC by 37.7 ps, 180.6 ps in all, on seven endpoints: ``scan_in[k]`` to cluster 0's ``scan_in[k]`` in ``func`` for k = 0 to 4, 6 and 7. The read-back prints slack but does not judge it, so it passed. The worst path, read in a session of its own on the same views::
 
-The top's slack on the hand-off SDC differs from the final stage's (+7.0 ps setup, -7.7 ps hold). Both resolve the port budgets to the register nearest the mean clock arrival, but the final stage reads its SDC before the parasitics are extracted and the hand-off session after. Read in the final stage's order on the same database, the constraints give the final stage's figures:
+  697.2  697.2   clock network delay (propagated)
+  750.0 1447.2 v input external delay
+         1639.1   data arrival time
+  247.0 1497.0   clock network delay (propagated)
+  139.4 1601.4   library setup time
+  -37.7   slack (VIOLATED)
+
+The input budget counts from the clock arrival at ``u_axi_slave.refused`` (697.2 ps), which the hand-off session finds on the extracted parasitics. The final stage reads its SDC before the parasitics, takes ``u_thru_pipe.stage1_data[102]`` instead, 31.7 ps earlier, and so reported -6.0 ps. Read in the final stage's order on the same database, the constraints give the final stage's figures:
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +117,52 @@ The top's slack on the hand-off SDC differs from the final stage's (+7.0 ps setu
    * - SDC read
      - ``clk`` reference register
      - setup (SS)
+     - TNS (SS)
      - hold (FF)
    * - before the SPEF (final stage)
-     - ``u_axi_slave.beat_addr[10]``
-     - +7.0 ps
-     - -7.7 ps
+     - ``u_thru_pipe.stage1_data[102]``
+     - -6.0 ps
+     - -10.8 ps
+     - +7.2 ps
    * - after the SPEF (hand-off)
-     - ``u_host_arb3.order[4]``
+     - ``u_axi_slave.refused``
+     - -37.7 ps
+     - -180.6 ps
+     - +7.2 ps
+
+Sign-off of the top on its own extraction failed ``slack`` on the same path (``setup/func/SS: -0.038442 ns``, ``scan_in[7] to u_cluster0/scan_in[7]; 7 of 6108 endpoints miss, by 0.1855 ns in all``), so the hand-off SDC agrees with sign-off and the final stage's figure is optimistic. The verdict was ``SIGNOFF FAIL pcc_top (not signed off): 26 passed; failed: slack, clocks; open: electrical``, where ``clocks`` failed only on pending rows under which nothing fails any more (clock-pin slew and port-register skew). In this build the ECO stage read its SDC in the final stage's order, and its setup repair ended at -1.7 ps on ``u_cluster0/scan_in[2]``. Hold no longer misses: the ECO stage repaired the through-bus inputs on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - earlier clean build (08cd9f2)
+     - this build (d3c0efc)
+   * - top setup at SS, hand-off SDC
      - +3.6 ps
+     - -37.7 ps (7 endpoints)
+   * - top hold at FF, hand-off SDC
      - -4.6 ps
+     - +7.2 ps
+   * - top setup and hold, final stage
+     - +7.0 ps, -7.7 ps
+     - -6.0 ps, +7.2 ps
+   * - top logic netlist
+     - 19,496 instances
+     - 22,835 instances
+   * - top ``clk`` chains
+     - 1,590 and 1,578 flops
+     - 1,559 and 1,553 flops
+   * - cluster setup and hold, hand-off SDC
+     - +10.4 ps, +3.7 ps
+     - +10.3 ps, +10.3 ps
+   * - untimed ``SI`` pins in ``shift``
+     - cluster 2,454 of 4,252, top not counted
+     - cluster 2,361 of 4,159, top 2,652 of 4,361
 
-Sign-off measured +7.0 ps and -5.8 ps on its own extraction. The integration notes tell the chip to use the hand-off SDC.
+The chain lengths were traced from ``scan_out[k]`` back to ``scan_in[k]`` through the hand-off logic netlists, with each cluster counted by its own traced chain: 306 flops on chains 0 to 6 and 305 on chain 7 in each cluster, and top segments of 335 (333 on chain 7) and 68 on the ``pclk`` chain. The untimed ``SI`` pins were counted in a session of their own on the LVS netlists with the ``shift`` SDC. Their cause is still not traced.
 
-With the ``shift`` SDC, 2,454 of the cluster's 4,252 untimed endpoints are scan-flop ``SI`` pins, whose checks the kit's Liberty conditions on ``D`` and ``SE`` (``when : "(D * SE)"``). The cause is not traced, and the read-back counts these endpoints without failing on them.
+The checks were seen to fail once on the earlier clean build (an abstract without the ``irq`` pin, and the cluster's GDS read as ``pcc_top``), and that was not repeated here.
 
-Each check was seen to fail once. With the ``irq`` pin removed from a copy of the top's abstract the read-back ended with ``HANDOFF FAIL pcc_top logic: netlist ports differ from the abstract pins`` and the same line for each corner's timing model. The GDS read of the cluster's layout as ``pcc_top`` ended with ``HANDOFF FAIL pcc_top gds: top cells ['pcc_cluster'], not pcc_top``.
-
-Not checked: the GDS against the netlists (the sign-off LVS covered the flow's GDS), the timing models against flat timing of the netlists, and the SDC in any tool other than OpenROAD.
+Not checked: the slack of the read-back against any limit, the GDS against the netlists (sign-off LVS covers the flow's GDS), the timing models against flat timing of the netlists, the SDC in any tool other than OpenROAD, and the scan flush through this build's netlists (``make check-scan``).

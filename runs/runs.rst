@@ -277,11 +277,11 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - -
      - ``mutants_second.rst``
-   * - clean build, hand-off views read back
+   * - clean build with the top ECO stage, hand-off views read back
      - hand-off
-     - +3.6 (hand-off SDC)
-     - 0
-     - -4.6 (hand-off SDC)
+     - -37.7 (hand-off SDC)
+     - -180.6
+     - +7.2 (hand-off SDC)
      - -
      - -
      - -
