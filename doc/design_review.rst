@@ -143,6 +143,6 @@ The architecture plan was reviewed against the requirements by three independent
      - Five credits, one per cycle of the round trip, give one access per cycle into a cluster that is not stalling its queue. The AXI slave, which took one write beat in three cycles, holds a second beat behind the one being sent.
      - ``make proof`` (four credits fail the rate assertion), ``host_port`` (no credit stall in 2,048 full writes or reads), ``flags`` (``FIGURE reload_cycles`` 544), ``workload`` (``FIGURE host_accesses_per_cycle`` 1.000, 0.667 before)
 
-On the frozen RTL (``runs/backend_third.rst``) the covering runs stand as follows. R8: the four-state reset run leaves 13 of 13 control outputs known on the RTL, synthesized and final netlists. R12: the scan flush through the final netlists enables and changes no SRAM, and sign-off's gate-level run of ``resets`` on the final cluster netlist now passes, because the SRAM wrappers also hold chip enable off in the edge after a reset and the per-cluster reset register stays off the chains. D3: ``crossings`` passes at the top on the final netlist, with the reset synchronizer and the APB handshake listed. D4 and R15: the top's ``ir`` run carries each cluster's own 25.03 mW and reads 1.03% on VDD and 1.04% on VSS, within the 2.0% share; the cluster reads 0.121% and 0.175%. R16: on the final netlists idle is 13.6% and one cluster 28.2% of full-load cell power, with the SRAM power reported beside.
+On the frozen RTL (``runs/backend_third.rst``) the covering runs stand as follows. R8: the four-state reset run leaves 13 of 13 control outputs known on the RTL, synthesized and final netlists. R12: the scan flush through the final netlists enables and changes no SRAM, and sign-off's gate-level run of ``resets`` on the final cluster netlist now passes, because the SRAM wrappers also hold chip enable off in the edge after a reset and the per-cluster reset register stays off the chains. D3: ``crossings`` passes at the top on the final netlist, with the reset synchronizer and the APB handshake listed. D4 and R15: the top's ``ir`` run carries each cluster's own 25.03 mW and reads 1.03% on VDD and 1.04% on VSS, within the 2.0% share; the cluster reads 0.121% and 0.175%. R16: on the final netlists idle is 13.6% and one cluster 28.2% of full-load cell power, with the SRAM power reported beside. On the second clean build (``runs/backend_fifth.rst``) the top's ``ir`` run reads 1.081% and 1.092% with each cluster at its own 26.20 mW, the cluster 0.202% and 0.219%, and sign-off's runs of the three loads give idle 9.9% and one cluster 29.1% of full-load cell power (``runs/power_loads.rst``).
 
 D7 and D8 were found on the frozen RTL and concern the credit loop of D5. Their fix changes the host interface and the arbiter but leaves the cluster's ports as they were.

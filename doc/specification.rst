@@ -340,6 +340,38 @@ A scoring window opens once every active cluster has started and closes at the l
 
 The idle and one-cluster runs are variants of both sign-off configurations (``-D load=idle`` and ``-D load=one_cluster``). The top's variant names the cluster's run of the same load (``-D cluster_run=``), so that every cluster instance carries that run's power and idle clusters never carry full-load power. In the one-cluster run cluster 0 scores and the other three wait for a block, as all four do in the idle run. The command gives every copy of a block one figure, so the top's one-cluster run carries the busy cluster four times. Its drop is therefore an upper bound, and the chip's power for that load is summed from the levels: the top's own cells, one busy cluster and three idle ones. The idle and one-cluster limits apply to standard-cell power on the same basis as full load (final netlists, extracted parasitics, TT, activity of each run's power window).
 
+The three loads on the second clean build (``runs/backend_fifth.rst``, ``runs/power_loads.rst``) gave the following, at TT on the final netlists with extracted parasitics. SRAM power and every drop rest on the typical-only SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - chip cells (mW)
+     - share of full load
+     - chip SRAMs (mW)
+     - drop VDD, top + cluster (%)
+     - drop VSS, top + cluster (%)
+   * - full load
+     - 31.46
+     - 100%
+     - 87.14
+     - 1.081 + 0.202 = 1.283
+     - 1.092 + 0.219 = 1.311
+   * - one cluster
+     - 9.15
+     - 29.1% (at most 38%)
+     - 72.65
+     - 1.078 + 0.202 = 1.280 (upper bound)
+     - 1.089 + 0.219 = 1.307 (upper bound)
+   * - idle
+     - 3.13
+     - 9.9% (at most 15%)
+     - 67.87
+     - 0.638 + 0.086 = 0.724
+     - 0.645 + 0.086 = 0.731
+
+At 1.25 times the full-load power the drop through both levels is 1.60% on VDD and 1.64% on VSS, within 3%.
+
 Test
 ----
 

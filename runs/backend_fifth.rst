@@ -54,3 +54,109 @@ The new cells are legalized into the gaps between locked cells, and a neighbour'
 The flow uses 0.5 um, which takes in the abutting cells and the rows directly above and below, to keep the detailed route short; that reach was not tried on the earlier database.
 
 The stage runs through ``flow/common/eco_attempts.sh``: when the router stops with DRT-1231, the pin goes on a list and the next attempt routes that pin's net again as well; the third attempt routes every signal net again on its guides. ``make signoff`` builds ``eco.odb`` between ``route.odb`` and the repair and final stages.
+
+The clean build
+---------------
+
+Commits ``f7847a9`` to ``d3c0efc`` were built by ``make`` in a fresh clone with an empty build folder: first ``make -j2 final-cluster abstract-routed-cluster`` at ``344c667`` (8 threads), with the top's synthesis and placement run beside it at ``91f0d3b`` after the AXI slave change, then ``make signoff SIGNOFF_FLAGS=--record`` at ``d3c0efc``. The clone was advanced between those steps only over commits that changed files which no finished stage had read. The cluster took 1 hour 16 minutes from synthesis to its routed views, on a machine shared with the trials and CI; the top's floorplan, grid and placement ran again because the routed cluster's abstract differed from the placed one, and the top then took 2 hours 12 minutes from its tree to its GDS (detailed route 58 minutes, ECO 38 minutes).
+
+``pcc_cluster`` reads SIGNOFF PASS, 28 checks, the first run on the three-entry queue and the fixed outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (8365545)
+     - after (d3c0efc)
+   * - setup at SS, func / shift
+     - +10.1 / +3,510 ps
+     - +10.3 / +3,518 ps
+   * - hold at FF, both modes
+     - +3.7 ps
+     - +10.3 ps
+   * - static drop VDD / VSS
+     - 0.121% / 0.175%
+     - 0.202% / 0.219%
+   * - power at TT, workload
+     - 25.03 mW
+     - 26.20 mW (new power window)
+   * - clock-pin slew at TT
+     - 38.6 ps
+     - 45.5 ps
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+   * - coverage, lines / branches
+     - 99.5% / 99.6%
+     - 100% / 100%
+   * - detailed route
+     - 0 violations after 5 passes
+     - 0 violations after 5 passes
+
+The top's first pass (``d3c0efc``) read at global route::
+
+  [INFO FLW-0070] global route: WNS -88.8 ps, TNS -658.6 ps, hold -12.8 ps, 0 overflow markers
+
+Detailed routing ended with 0 violations. The ECO stage then read the routed top at -50.3 ps of setup and -7.5 ps of hold, changed 52 cells, routed 1,092 nets again (521 neighbour cells among them) and finished with 0 violations in its first attempt, without a stop on a pin. Three threshold swaps in the repair stage left the flow's own count at -6.0 ps of setup and +7.2 ps of hold. Sign-off then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before (8365545)
+     - first pass (d3c0efc)
+   * - setup at SS, func
+     - +7.0 ps
+     - -38.4 ps on 7 endpoints, ``scan_in[7]`` to ``u_cluster0/scan_in[7]``
+   * - hold at FF, both modes
+     - -5.8 ps on 19 endpoints
+     - +7.2 ps
+   * - clock-pin slew at TT
+     - 71.0 ps on 1 pin
+     - 35.6 ps, 0 pins over 60
+   * - port-register skew at SS
+     - 68.6 ps on 15 registers
+     - 48.8 ps, 0 of 1,050 over 62.5
+   * - slew over 250 ps at SS
+     - 14 pins, worst 385.1 ps
+     - 8 pins, worst 400.6 ps (``wire2353/A``)
+   * - DRC, LVS, routing
+     - clean
+     - clean (316,143 markers in rules that stock blocks break, not judged)
+   * - static drop VDD / VSS
+     - 1.03% / 1.04%
+     - 1.08% / 1.09%
+
+The setup miss came from the order in which the ECO read its inputs. The SDC's port budgets count from the register nearest the mean clock arrival, and the ECO read the SDC before the extracted parasitics, so it counted from ``u_thru_pipe.stage1_data[102]`` at 665.5 ps where sign-off counts from ``u_axi_slave.page[3]`` at 697.9 ps. Its repair therefore stopped at -1.7 ps on paths that sign-off reads 32 ps worse. The remaining slew misses are nets across the store SRAMs (``wire2353`` is driven by an INVx3 75 um away on the other side); the ECO repaired slew with a 10% margin before its detailed route lengthened some of them.
+
+Second ECO pass (d576c06, stopped)
+----------------------------------
+
+The ECO was changed to read the SDC on the extracted parasitics, and then the SPEF again, and to repair slew with a 25% margin ahead of its detailed route; ``make signoff`` in the same clone then ran the ECO again on the same routed top. With the port budgets counted as sign-off counts them, its repair started from sign-off's picture and stopped well short of closing the scan inputs::
+
+  [INFO FLW-0090] eco: routed WNS -76.7 ps, hold -7.5 ps
+  [INFO RSZ-0034] Found 110 slew violations.
+        0* | ... |  -76.670 | ... |     83 | u_cluster0/scan_in[2]
+     final | ... |  -34.878 | ... |      4 | u_cluster0/scan_in[2]
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO FLW-0091] eco: 172 cells new, moved or resized; 3017 nets to route again
+
+Its detailed route had not finished its first pass after 13 minutes, and the run was stopped so that the own checks and the release runs could be made on the first pass within the session; the first pass's databases and reports were put back from a copy taken before the second pass started. The figures of this record, the README and ``runs/signoff.csv`` are those of the first pass (flow at ``d3c0efc``); the committed ECO is the second pass's.
+
+Both passes show the cause of the setup miss. The scan inputs have 60% of the period outside the top in the functional mode, counted from the register nearest the mean clock arrival (698 ps at SS), while cluster 0's clock pin sees its edge at 247 ps and its view accepts a scan input at most 100 to 150 ps after that edge. What is left for the top's wire, from the scan pins on the west edge through the west channel and round to cluster 0's pins on the spine side, is about 150 ps, and the repeated wire takes 190 ps. No repair closes that. The next step is in the floorplan: the scan pins of the clusters' chains go to the north and south edges beside the spine, nearer the clusters' own scan pins, which takes the west channel (about 140 um) out of those wires.
+
+Flat timing saw the same paths on the earlier build (``own_checks.rst``). The estimated parasitics were compared with extraction on the routed top of the earlier build: the extracted wire capacitance of the signal nets was 8.5% above the layer figures times the routed lengths at the top (59.0 pF against 54.4 pF), and 5 to 7% above in the cluster. No factor was applied to the flow's estimates.
+
+Power, own checks and release
+-----------------------------
+
+The three power loads and the own checks ran on the first pass's databases (``power_loads.rst``, ``own_checks.rst``): idle 9.9% and one cluster 29.1% of 31.46 mW of chip cells, the drop at 1.25 times full load 1.60% and 1.64% (estimates); every own check passes except flat timing, which misses by 70.9 ps on the same scan inputs. ``make handoff`` built and read back the views of this pass (``handoff.rst``).
+
+``signoff run --release`` on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL pcc_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+At a release nothing may stay open, so the top's two pending classes fail there. The cluster's release run caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and its ``record`` check found every figure within 2% of ``runs/signoff.csv``.

@@ -121,3 +121,38 @@ Flat timing now takes its port budgets from the register of the top level neares
 ``make check-flat`` was seen to fail on a bad input before (no routed data). The run also showed that ``clock_report.tcl`` and ``flat_timing.tcl`` wrote their sessions' error output to a file named ``&1`` in the working folder (a shell redirection in Tcl's ``exec``); both now send it to the session's log.
 
 The power figures above came from ``scripts/power.py``, which read no parasitics and spread each window's activity over the whole simulated time. ``make check-power`` now reads sign-off's runs of the three loads, and ``power_loads.rst`` gives their figures and the comparison.
+
+Second clean build
+------------------
+
+The own checks ran on the second clean build (``backend_fifth.rst``, flow of commit d3c0efc) as the last part of ``make signoff``'s recipe, three at a time beside the three power loads (``make -k -j3 power-runs check-xprop check-gating check-util check-clock check-scan check-flat XCHECK_VIEWS="rtl synth final"``, then ``make check-power``). They were started by hand with that command, because the first ``make signoff`` stopped when the top's sign-off run failed; the target now runs them after a failed sign-off run too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - ``make check-xprop`` (rtl, synth, final)
+     - PASS
+     - 13 of 13 control outputs known over 300 cycles on each view
+   * - ``make check-gating``
+     - PASS
+     - 96.8% of 12,542 flops behind clock gates, no SLVT cell among 140,017
+   * - ``make check-util``
+     - PASS
+     - cluster 56.5% (36.2% outside the SRAMs), top 81.0% (15.4% cell density outside the partitions and SRAMs)
+   * - ``make check-clock``
+     - PASS
+     - cluster skew 267.4 ps and latency 424.0 ps (slow), 152.6 and 224.6 ps (fast); top 543.9 and 775.1 ps (slow), 305.2 and 425.3 ps (fast), the clusters' clock pins included
+   * - ``make check-scan``
+     - PASS
+     - 9 top chains, 12,534 scan flops, longest 1,559, flushed; none of the 30 SRAMs enabled or changed
+   * - ``make check-power``
+     - PASS
+     - idle 9.9% and one cluster 29.1% of 31.462 mW of chip cells at full load; drop at 1.25 times full load 1.604% (VDD) and 1.639% (VSS), estimates (``power_loads.rst``)
+   * - ``make check-flat``
+     - FAIL
+     - slow func: setup -70.9 ps (TNS -390.3 ps), hold +19.8 ps; slow shift: +1,066.8 ps, +62.1 ps; fast func: +156.2 ps, +7.2 ps; fast shift: +1,163.2 ps, +21.2 ps
+
+The flat setup misses are the scan inputs of cluster 0 that the top's own run misses (``scan_in[7]`` to ``u_cluster0/u_regfile.registers[486]``, through 170 ps of the cluster's own wire from its pin). The hold misses of the earlier build are gone with the top's ECO.

@@ -68,6 +68,24 @@ and the top's idle run carries it:
            note: each pcc_cluster counts with the 15.4 mW of its own run
    PASS  ir           2 of 2 items passed, 459 s
 
+Second clean build
+------------------
+
+``make power-runs`` and ``make check-power`` ran on the second clean build (``backend_fifth.rst``, flow of commit d3c0efc), with the power windows of ``bench_second.rst`` (16,591 to 62,806 ns at full load, 12,010 to 17,009 ns idle, 12,010 to 31,129 ns with one cluster) and the changed host loop. The three loads ran side by side, each on 4 threads::
+
+   load          top_mW  clus_mW  chip_mW  topSRAM*  clusSRAM*  chipSRAM*        VDD top/clus/sum %*        VSS top/clus/sum %*
+   workload       5.531    6.483   31.462     8.258     19.720     87.137     1.081   0.202   1.283       1.092   0.219   1.311
+   idle           1.021    0.527    3.129     8.258     14.902     67.867     0.638   0.086   0.724       0.645   0.086   0.731
+   one_cluster    1.110    6.462    9.153     8.258     19.685     72.650     1.078   0.202   1.280       1.089   0.219   1.307
+   full load at 1.25 times its power (drop scales with current, both levels added):
+     VDD: 1.25 x (1.081 + 0.202) = 1.604% (at most 3%) PASS (estimate)
+     VSS: 1.25 x (1.092 + 0.219) = 1.639% (at most 3%) PASS (estimate)
+     idle/full: 3.129 / 31.462 mW = 9.9% (at most 15%) PASS
+     one_cluster/full: 9.153 / 31.462 mW = 29.1% (at most 38%) PASS
+   POWER PASS: idle/full=9.9% one/full=29.1% full_cells_mw=31.462
+
+Full-load cell power rose from 28.56 to 31.46 mW. The window now holds only scoring clusters, the top has 8,265 hold buffers where it had 5,515, and the AXI slave's second write beat adds 145 flops. The ratios fell, because the idle and one-cluster windows changed less than the full-load one.
+
 Cause of the earlier figure
 ---------------------------
 

@@ -286,6 +286,96 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - -
      - ``handoff.rst``
+   * - top trial: cluster views with a 60 ps input limit
+     - global route
+     - -24.0
+     - -126.5
+     - +9.7
+     - 0
+     - -
+     - 80.0%
+     - ``backend_fifth.rst``
+   * - top trial: AXI port registers in a fence
+     - global placement (GPL-0307)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``backend_fifth.rst``
+   * - top trial: AXI port registers packed at the west channel
+     - global route (stopped, not converging)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 80.1%
+     - ``backend_fifth.rst``
+   * - top trial: scan halves, late port registers fed earlier before repair
+     - global route
+     - -98.7
+     - -253.0
+     - -16.8
+     - 0
+     - -
+     - 80.1%
+     - ``backend_fifth.rst``
+   * - top trial: late port registers fed earlier after repair, gates fed earlier
+     - global route
+     - -64.5
+     - -247.4
+     - -0.2
+     - 0
+     - -
+     - 80.1%
+     - ``backend_fifth.rst``
+   * - top ECO trial, neighbours routed again (earlier routed top)
+     - detailed route (stopped in pass 2, no DRT-1231)
+     - -54.3 before
+     - -
+     - -7.7 before
+     - -
+     - -
+     - -
+     - ``backend_fifth.rst``
+   * - second clean build, cluster
+     - sign-off
+     - +10.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 56.5%
+     - ``backend_fifth.rst``
+   * - second clean build, top, global route
+     - global route
+     - -88.8
+     - -658.6
+     - -12.8
+     - 0
+     - -
+     - -
+     - ``backend_fifth.rst``
+   * - second clean build, top, ECO and repair
+     - sign-off
+     - -38.4 (sign-off)
+     - -185.5
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 81.0%
+     - ``backend_fifth.rst``
+   * - second clean build, top, second ECO pass
+     - ECO repair (stopped in detailed route)
+     - -34.9 (flow)
+     - -
+     - +8.3 (flow)
+     - -
+     - -
+     - -
+     - ``backend_fifth.rst``
 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 
