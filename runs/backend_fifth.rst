@@ -6,7 +6,7 @@ The starting point is the clean build of commit 8365545 (``backend_fourth.rst``)
 Post-route slew and scan hops
 -----------------------------
 
-Of the 14 pins over 250 ps at SS, eight were scan inputs or SDFHx1 outputs whose net crossed the store SRAMs. The top's chains were cut from one serpentine walk over horizontal bands of the whole die, so every band hopped from the west strip of the spine to the east strip and back, over the 42 um of the SRAMs (``u_thru_pipe.out_data[257]/SI`` at 379.7 ps). ``scan_order`` now takes a number of sides: with two, the walk covers the west half of the die first and then the east half in the opposite direction, so that only the one hop between the halves and the hops to the west scan pins cross the middle. The top's eight clk segments use two sides; the cluster's chains are unchanged.
+The worst of the 14 pins over 250 ps at SS were scan inputs and SDFHx1 outputs on long wires (``_11445_/A1`` at 385.1 ps behind ``u_axi_slave.ar_addr[2]``, ``u_thru_pipe.out_data[257]/SI`` at 379.7 ps). The top's chains were cut from one serpentine walk over horizontal bands of the whole die, so every band hopped from the west strip of the spine to the east strip and back, over the 42 um of the SRAMs. ``scan_order`` now takes a number of sides: with two, the walk covers the west half of the die first and then the east half in the opposite direction, so that only the one hop between the halves and the hops to the west scan pins cross the middle. The top's eight clk segments use two sides; the cluster's chains are unchanged. In the rebuilt top no scan-flop input is among the pins over the limit; the eight that remain are six repeater inputs, one gate output and one cluster scan pin 2 ps over the view's 60 ps, and the two worst are on nets across the store SRAMs.
 
 The repair on global-route estimates still underrates long SDFHx1 wires, so the slew that remains is repaired on extracted parasitics in the post-route ECO stage (below), which is now part of the chain. The estimated parasitics were not recalibrated against extraction: no per-layer factor was fitted, and this stays open.
 
@@ -159,4 +159,8 @@ The three power loads and the own checks ran on the first pass's databases (``po
    SIGNOFF PASS pcc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL pcc_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-At a release nothing may stay open, so the top's two pending classes fail there. The cluster's release run caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and its ``record`` check found every figure within 2% of ``runs/signoff.csv``.
+At a release nothing may stay open, so the top's two pending classes fail there. Run again on the same databases with the renewed ``signoff/pending`` (``--out`` of its own), the top reads::
+
+  SIGNOFF OPEN pcc_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+with its ``record`` check passing against ``runs/signoff.csv``. The cluster's release run caught 30 of 30 mutants over all modules and 20 of 20 in control logic, and its ``record`` check found every figure within 2% of ``runs/signoff.csv``.

@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Release 1.0 (tag `v1.0`), not signed off.** `pcc_cluster` signs off: `signoff run` reads SIGNOFF PASS with 28 checks. `pcc_top` does not: `signoff run` reads setup -38.4 ps at the slow corner on seven scan inputs of cluster 0 in the functional mode, and eight pins over their slew limit, with every other check passing, hold, clocks, IR drop, DRC and LVS among them, and flat timing misses on the same scan inputs. Every miss is listed in `signoff/pending` with its figure and cause. The figures below come from one build of the whole design by `make` in a clean clone with an empty build folder, whose flow is that of commit d3c0efc, and from the sign-off runs, power loads and own checks of that build (`runs/backend_fifth.rst`); `runs/signoff.csv` holds its figures. The ECO change of commit d576c06 was started on that build and stopped in its detailed route, so its result is not in these figures.
+**Release 1.0 (tag `v1.0`), not signed off.** `pcc_cluster` signs off: `signoff run` reads SIGNOFF PASS with 28 checks. `pcc_top` does not: `signoff run` reads setup -38.4 ps at the slow corner on seven scan inputs of cluster 0 in the functional mode, and eight pins over their slew limit, with every other check passing, hold, clocks, IR drop, DRC and LVS among them, and flat timing misses on the same scan inputs. Every miss is listed in `signoff/pending` with its figure and cause, and with that file `signoff run` reads SIGNOFF OPEN at the top (28 checks passed, `slack` and `electrical` open). The figures below come from one build of the whole design by `make` in a clean clone with an empty build folder, whose flow is that of commit d3c0efc, and from the sign-off runs, power loads and own checks of that build (`runs/backend_fifth.rst`); `runs/signoff.csv` holds its figures. The ECO change of commit d576c06 was started on that build and stopped in its detailed route, so its result is not in these figures.
 
 **RTL.** The RTL was frozen at commit b9a0649. Two changes followed, each with its reason in the design review record (D7, D8): the host credit loop has five credits and a three-entry request queue (commit 253339d), and the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
 
