@@ -75,14 +75,14 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/pcc_top/clock.tcl flow/pcc_top
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/clock.tcl,$(TOP_BUILD)/cts.log)
 	@grep "FLW-00[26][01]" $(TOP_BUILD)/cts.log
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl flow/pcc_top/long_nets.tcl
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/route.tcl,$(TOP_BUILD)/route.log)
 	@grep "FLW-0070" $(TOP_BUILD)/route.log
 
 # slew, setup and hold repaired on the routed top's extracted parasitics,
 # with the changed nets routed again; a stop on a pin without access point
 # is retried with that pin's net routed again as well
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/common/eco_attempts.sh
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/pcc_top/long_nets.tcl flow/common/eco_attempts.sh
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_extract.tcl,$(TOP_BUILD)/eco_extract.log)
 	@echo "flow/pcc_top/eco.tcl -> $(TOP_BUILD)/eco.log"
 	@$(FLOW_ENV) $(BACKEND_ENV) flow/common/eco_attempts.sh flow/pcc_top/eco.tcl $(TOP_BUILD)

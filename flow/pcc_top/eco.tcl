@@ -1,4 +1,5 @@
 source flow/pcc_top/setup.tcl
+source flow/pcc_top/long_nets.tcl
 read_db $build/route.odb
 design_settings
 set ::clock_tree_built 1
@@ -59,7 +60,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # the changed nets are routed again after this repair, and eight wires
 # across the store SRAMs came out up to 150 ps over the limit with a margin
-# of 10%
+# of 10%: repair_design judges them on their Steiner trees, half their
+# routed length, so the long ones get a strong driver by their extracted
+# slew first (long_nets.tcl)
+drive_long_nets 0.8 40
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0

@@ -18,17 +18,61 @@ place_top_pins
 # then overflowed: the pins are left out of the wire length here too
 global_placement -skip_io -timing_driven -density 0.6
 
-# eight clk chains each take a top segment behind the clusters' chains,
-# which the RTL already strings together, and end at the west pins; the
-# pclk flops form the ninth. the segments keep to one side of the store
-# SRAMs: hops across them reached 380 ps of slew once routed. a segment ahead of the clusters left the
-# south-east cluster driving scan_out across the die.
+# each of the eight clk chains runs from its west pin through one top flop
+# beside cluster 0's scan input, the clusters' chains (which the RTL
+# strings together), and a top segment that ends at the west pins; the pclk
+# flops form the ninth chain. the segments keep to one side of the store
+# SRAMs: hops across them reached 380 ps of slew once routed. the whole
+# segment ahead of the clusters left the south-east cluster driving
+# scan_out across the die. the one head flop is there because, straight
+# from the west pin, cluster 0's first flop (clocked 120 ps ahead of the
+# top's mean, behind 170 ps of the cluster's own wire) left 150 ps for
+# 190 ps of top wire in the functional mode's 60% input budget: sign-off
+# read -38.4 ps.
 set groups [scan_flops_by_clock]
+set clk_flops [dict get $groups clk]
+set heads {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [scan_port scan_in $chain]
+  set pin NULL
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq "NULL"} {
+    utl::error FLW 42 "scan: [$port getName] reaches no partition"
+  }
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach inst $clk_flops {
+    if {[string match {*sync*} [$inst getName]] || [lsearch -exact $heads $inst] >= 0} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend heads $best
+  utl::info FLW 43 [format "scan: chain %d starts on %s, %.1f um from %s/%s" $chain [$best getName] \
+    [ord::dbu_to_microns $best_distance] [[$pin getInst] getName] [[$pin getMTerm] getName]]
+}
+set tails {}
+foreach inst $clk_flops {
+  if {[lsearch -exact $heads $inst] < 0} {
+    lappend tails $inst
+  }
+}
 set lengths {}
 set chain 0
-foreach members [scan_order [dict get $groups clk] 8 {*sync*} 2] {
+foreach members [scan_order $tails 8 {*sync*} 2] {
   scan_thread_tail $members [scan_port scan_out $chain]
-  lappend lengths [llength $members]
+  scan_thread [list [lindex $heads $chain]] [scan_port scan_in $chain]
+  lappend lengths [expr {[llength $members] + 1}]
   incr chain
 }
 set apb_flops [dict get $groups pclk]

@@ -1,4 +1,5 @@
 source flow/pcc_top/setup.tcl
+source flow/pcc_top/long_nets.tcl
 read_db $build/cts.odb
 design_settings
 set ::clock_tree_built 1
@@ -39,6 +40,10 @@ global_route -congestion_iterations 30 -allow_congestion \
 # so slew is repaired again first.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+# repair_design sizes a net on its Steiner tree; nets across the store
+# SRAMs are laid around the crowded tracks over them at twice that length,
+# which the global route's parasitics show (long_nets.tcl)
+drive_long_nets 0.7 40
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
