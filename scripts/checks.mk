@@ -40,3 +40,12 @@ check-flat:
 
 OWN_CHECKS_BUT_POWER := check-xprop check-gating check-util check-clock check-scan check-flat
 check-own: $(OWN_CHECKS_BUT_POWER) check-power
+
+# a report, not a check: which clocks the SI pins that OpenSTA leaves
+# untimed in shift mode sit on (LEVEL = pcc_top or pcc_cluster)
+LEVEL ?= pcc_top
+shift-untimed:
+	@mkdir -p build/checks
+	LEVEL=$(LEVEL) $(FLOW_ENV) CORNERS=slow openroad -no_init -no_splash -exit scripts/shift_untimed.tcl \
+	  > build/checks/shift_untimed_$(LEVEL).log 2>&1
+	@grep "shift-untimed" build/checks/shift_untimed_$(LEVEL).log
