@@ -82,7 +82,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl flow/pcc_top
 # slew, setup and hold repaired on the routed top's extracted parasitics,
 # with the changed nets routed again; a stop on a pin without access point
 # is retried with that pin's net routed again as well
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/pcc_top/long_nets.tcl flow/common/eco_attempts.sh
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/pcc_top/long_nets.tcl flow/pcc_top/eco_access_pins.txt flow/common/eco_attempts.sh
 	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_extract.tcl,$(TOP_BUILD)/eco_extract.log)
 	@echo "flow/pcc_top/eco.tcl -> $(TOP_BUILD)/eco.log"
 	@$(FLOW_ENV) $(BACKEND_ENV) flow/common/eco_attempts.sh flow/pcc_top/eco.tcl $(TOP_BUILD)

@@ -8,6 +8,13 @@ build=$2
 log=$build/eco.log
 pins=$build/eco_access_pins.txt
 rm -f "$pins"
+# pins that an earlier run of the same ECO on the same routed database
+# stopped on, committed beside the script: their nets are routed again from
+# the first attempt, which saves an attempt (50 minutes at the top)
+seed=$(dirname "$script")/eco_access_pins.txt
+if [ -f "$seed" ]; then
+  cp "$seed" "$pins"
+fi
 for attempt in 1 2 3; do
   if [ $attempt -eq 3 ]; then
     export ECO_REROUTE_ALL=1
