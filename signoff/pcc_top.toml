@@ -77,9 +77,9 @@ load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_cluster0/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in before placement and chains are stitched by location"
+reason = "scan flops are swapped in before placement and chains are stitched by location; each clk chain enters cluster 0 from the top flop that heads it, so cluster 0's scan inputs are rewired"
 
 [[crossing]]
 scheme = "reset"
