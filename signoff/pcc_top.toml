@@ -76,10 +76,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_cluster0/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_cluster0/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in before placement and chains are stitched by location; each clk chain enters cluster 0 from the top flop that heads it, so cluster 0's scan inputs are rewired"
+reason = "scan flops are swapped in before placement and chains are stitched by location. each clk chain enters cluster 0 from the top flop that heads it, so cluster 0's scan inputs are rewired; they are held for the comparison because the cluster reads them only at its scan flops' SI, which scan_en = 0 deselects, and the cluster's own equiv proves its function with them free and scan_en = 0"
 
 [[crossing]]
 scheme = "reset"
