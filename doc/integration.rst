@@ -234,22 +234,11 @@ The kit's extraction rules hold one RC corner, so one SPEF serves every timing c
 Limitations
 -----------
 
-The block is not signed off. Every open item of ``signoff/pending`` applies to the hand-off views:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - item
-     - figure and cause
-   * - ``pcc_top`` setup
-     - -38.4 ps at SS in ``func`` on 7 endpoints (185.5 ps in all), ``scan_in[7]`` to ``u_cluster0/scan_in[7]`` and six more scan inputs of cluster 0. The 60% input budget of the scan pins, counted from the register nearest the mean clock arrival, leaves about 150 ps for the wire from the west scan pins to cluster 0's pins on the spine side, which takes 190 ps. These paths carry no data in ``func``, where ``scan_en`` is low, but they are timed there.
-   * - ``pcc_top`` slew
-     - 8 pins over their limit at SS, worst ``wire2353/A`` at 400.6 ps (an ``INVx3`` drives it 75 um across the store SRAMs), then ``wire1113/A`` at 394.0 ps, and ``u_cluster0/scan_in[7]`` at 62.1 ps against the cluster view's 60 ps. The ECO repaired slew with a 10% margin before it routed its changed nets again.
+Both levels sign off on the build of commit 0f1026e (``runs/backend_sixth.rst``), and nothing is pending. The clock arrivals, reference registers and other read-back figures in the sections above come from the hand-off of the release 1.0 build (``runs/handoff.rst``); the views of this build were built and read back by ``make handoff`` as recorded at the end of ``runs/handoff.rst``, and those figures were not brought up to date from them.
 
 Further limits of the views:
 
-- Flat timing across both levels (``make check-flat``) misses setup by 70.9 ps at SS on the same scan inputs of cluster 0, read through the cluster's 170 ps of wire from its pin to its first scan flop; hold is met (+7.2 ps at FF). The scan flush passes on all 9 chains (``runs/own_checks.rst``).
+- Flat timing across both levels (``make check-flat``) passes: setup +10.3 ps at SS and hold +2.7 ps at FF in ``func``. The top's own hold at FF is the same +2.7 ps, a small margin for a chip that times the block flat. The scan flush passes on all 9 chains (``runs/own_checks.rst``).
 - The SRAMs are the kit's abstract macros. Their cells are empty in the GDS, their single Liberty view is typical and is used at every corner with a 10% derate, so every timing and power figure through them is an estimate. Their Liberty has no supply pins, and linking the LVS netlist reports the SRAMs' ``VDD`` and ``VSS`` connections as unknown ports (14 warnings in the cluster, 4 at the top).
 - DRC at sign-off judged 185 of 925 windows of the top and left 316,143 markers in 16 rules that stock blocks of the kit also break unjudged.
 - The supply pins of the top exist only in the abstract and the LVS netlist, as described under power. The timing models have no ``pg_pin`` groups: the cluster's lists ``VDD`` and ``VSS`` as plain inputs without arcs, and the top's has no supply pins.

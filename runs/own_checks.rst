@@ -156,3 +156,38 @@ The own checks ran on the second clean build (``backend_fifth.rst``, flow of com
      - slow func: setup -70.9 ps (TNS -390.3 ps), hold +19.8 ps; slow shift: +1,066.8 ps, +62.1 ps; fast func: +156.2 ps, +7.2 ps; fast shift: +1,163.2 ps, +21.2 ps
 
 The flat setup misses are the scan inputs of cluster 0 that the top's own run misses (``scan_in[7]`` to ``u_cluster0/u_regfile.registers[486]``, through 170 ps of the cluster's own wire from its pin). The hold misses of the earlier build are gone with the top's ECO.
+
+Third clean build
+-----------------
+
+The own checks ran on the third clean build (``backend_sixth.rst``, commit 0f1026e) as the last part of ``make signoff``'s recipe, three at a time beside the three power loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - ``make check-xprop`` (rtl, synth, final)
+     - PASS
+     - 13 of 13 control outputs known over 300 cycles on each view
+   * - ``make check-gating``
+     - PASS
+     - 96.8% of 12,542 flops behind clock gates, no SLVT cell among 138,654
+   * - ``make check-util``
+     - PASS
+     - cluster 56.5% (36.2% outside the SRAMs), top 80.9% (15.0% cell density outside the partitions and SRAMs)
+   * - ``make check-clock``
+     - PASS
+     - cluster skew 267.4 ps and latency 424.0 ps (slow), 152.6 and 224.6 ps (fast); top 547.4 and 806.4 ps (slow), 305.1 and 440.5 ps (fast), the clusters' clock pins included
+   * - ``make check-scan``
+     - PASS
+     - 9 top chains, 12,534 scan flops, longest 1,559, flushed; none of the 30 SRAMs enabled or changed
+   * - ``make check-power``
+     - PASS
+     - idle 10.0% and one cluster 29.1% of 31.467 mW of chip cells at full load; drop at 1.25 times full load 1.604% (VDD) and 1.639% (VSS), estimates (``power_loads.rst``)
+   * - ``make check-flat``
+     - PASS
+     - slow func: setup +10.3 ps (TNS 0), hold +26.0 ps; slow shift: +1,067.3 ps, +62.1 ps; fast func: +229.5 ps, +2.7 ps; fast shift: +1,163.4 ps, +21.2 ps
+
+The scan inputs of cluster 0, which flat timing missed by 70.9 ps on the earlier build, now come from the top flop that heads each chain. Flat hold at the fast corner (+2.7 ps) equals the top's own sign-off figure.

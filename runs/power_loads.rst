@@ -214,3 +214,22 @@ Not checked
 - Activity comes from runs without cell delays, so glitch power is not counted. Power is at TT only.
 - SRAM power is the specified access power at full rate plus the typical-only Liberty at every load, so the idle SRAM figure (67.9 mW for the chip) is far above what gated SRAMs draw. The access-rate estimate of ``scripts/power.py`` (0, 2.745 and 14.301 mW) is not repeated.
 - ``make power-loads`` and ``make check-power`` were not run through make here, because both write under ``build/``, which held the earlier build read-only. The six commands of ``make power-runs`` were run as the target writes them, with ``POWER_OUT=/var/cache/pcc-power``, and the script directly.
+
+Third clean build
+-----------------
+
+``make signoff`` ran ``make power-runs`` and ``make check-power`` on the third clean build (``backend_sixth.rst``, commit 0f1026e):
+
+.. code-block:: text
+
+   load          top_mW  clus_mW  chip_mW  topSRAM*  clusSRAM*  chipSRAM*        VDD top/clus/sum %*        VSS top/clus/sum %*
+   workload       5.536    6.483   31.467     8.258     19.720     87.137     1.081   0.202   1.283       1.092   0.219   1.311
+   idle           1.036    0.527    3.144     8.258     14.902     67.867     0.638   0.086   0.724       0.645   0.086   0.731
+   one_cluster    1.124    6.462    9.167     8.258     19.685     72.650     1.078   0.202   1.280       1.089   0.219   1.307
+     VDD: 1.25 x (1.081 + 0.202) = 1.604% (at most 3%) PASS (estimate)
+     VSS: 1.25 x (1.092 + 0.219) = 1.639% (at most 3%) PASS (estimate)
+     idle/full: 3.144 / 31.467 mW = 10.0% (at most 15%) PASS
+     one_cluster/full: 9.167 / 31.467 mW = 29.1% (at most 38%) PASS
+   POWER PASS: idle/full=10.0% one/full=29.1% full_cells_mw=31.467
+
+The top's cells draw 5.54 mW at full load against 5.53 mW on the earlier build: the 47 and 36 long-net buffers and the head flops changed little. What is not checked is as above.

@@ -376,6 +376,42 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - -
      - ``backend_fifth.rst``
+   * - top trial: head flop at cluster 0's scan inputs, long nets given a strong driver (earlier cluster views)
+     - sign-off (stopped after ``slack``, ``electrical`` and ``equiv``)
+     - +6.8 (flow)
+     - 0
+     - +2.7 (flow)
+     - 0
+     - 0 (router)
+     - -
+     - ``backend_sixth.rst``
+   * - third clean build, cluster
+     - sign-off
+     - +10.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 56.5%
+     - ``backend_sixth.rst``
+   * - third clean build, top, global route
+     - global route
+     - -28.7
+     - -703.3
+     - -23.2
+     - 0
+     - -
+     - -
+     - ``backend_sixth.rst``
+   * - third clean build, top, ECO and repair
+     - sign-off
+     - +6.8 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 80.9%
+     - ``backend_sixth.rst``
 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 

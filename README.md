@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Release 1.0 (tag `v1.0`), not signed off.** `pcc_cluster` signs off: `signoff run` reads SIGNOFF PASS with 28 checks. `pcc_top` does not: `signoff run` reads setup -38.4 ps at the slow corner on seven scan inputs of cluster 0 in the functional mode, and eight pins over their slew limit, with every other check passing, hold, clocks, IR drop, DRC and LVS among them, and flat timing misses on the same scan inputs. Every miss is listed in `signoff/pending` with its figure and cause, and with that file `signoff run` reads SIGNOFF OPEN at the top (28 checks passed, `slack` and `electrical` open). The figures below come from one build of the whole design by `make` in a clean clone with an empty build folder, whose flow is that of commit d3c0efc, and from the sign-off runs, power loads and own checks of that build (`runs/backend_fifth.rst`); `runs/signoff.csv` holds its figures. The ECO change of commit d576c06 was started on that build and stopped in its detailed route, so its result is not in these figures.
+**Both levels sign off.** One build of the whole design by `make signoff` in a clean clone with an empty build folder, at commit 0f1026e, reads SIGNOFF PASS at `pcc_cluster` (28 checks) and at `pcc_top` (29 checks), and every own check passes, flat timing across both levels included. `signoff/pending` is gone: nothing is pending. The figures below come from that build and from the sign-off runs, power loads and own checks made on it (`runs/backend_sixth.rst`); `runs/signoff.csv` holds its figures. The top's sign-off run inside `make signoff` was stopped once its equivalence check had failed on cluster 0's scan inputs, which the new scan order rewires, and the same command was run on the same databases after the configuration was corrected (`runs/backend_sixth.rst`). Release 1.0 (tag `v1.0`) is the earlier build, on which the top was open.
 
 **RTL.** The RTL was frozen at commit b9a0649. Two changes followed, each with its reason in the design review record (D7, D8): the host credit loop has five credits and a three-entry request queue (commit 253339d), and the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
 
@@ -12,10 +12,10 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +10.3 ps, hold +10.3 ps in both modes at every corner; top: setup -38.4 ps at SS in the functional mode on 7 scan inputs of cluster 0 (+1,020 ps in shift), hold +7.2 ps at FF in both modes (sign-off, extracted) | `signoff run`, `runs/backend_fifth.rst` |
+| core clock | 800 MHz at SS 0.63 V 100 C | cluster: setup +10.3 ps, hold +10.3 ps in both modes at every corner; top: setup +6.8 ps at SS in the functional mode (+1,018.5 ps in shift), hold +2.7 ps at FF in both modes (sign-off, extracted) | `signoff run`, `runs/backend_sixth.rst` |
 | routing | no overflow, DRC and LVS clean | cluster: 0 violations after 5 passes, DRC (22,533 markers in 13 rules that stock blocks also break, not judged) and LVS clean; top: no overflow, 0 violations after the routing and the ECO's detailed route, DRC (316,143 markers in stock-broken rules, not judged) and LVS clean | `signoff run` |
-| clock-pin slew and port-register skew | 60 ps at TT; 62.5 ps at SS | cluster 45.5 ps and 38.4 ps; top 35.6 ps and 48.8 ps on 1,050 port registers | `signoff run` clocks |
-| slew, capacitance, fanout | 250 ps, Liberty, 32 | cluster clean; top 8 pins over at SS, worst 400.6 ps | `signoff run` electrical |
+| clock-pin slew and port-register skew | 60 ps at TT; 62.5 ps at SS | cluster 45.5 ps and 38.4 ps; top 29.5 ps and 61.2 ps | `signoff run` clocks |
+| slew, capacitance, fanout | 250 ps, Liberty, 32 | clean at both levels | `signoff run` electrical |
 | static IR drop at full load | 0.4% cluster, 2.0% top | cluster 0.202% (VDD) and 0.219% (VSS); top 1.081% and 1.092% with each cluster at its own run's power | `signoff run` ir |
 | static IR drop at 1.25 times full load | 3% through both levels | 1.25 x (1.081% + 0.202%) = 1.60% on VDD and 1.25 x (1.092% + 0.219%) = 1.64% on VSS, estimates on the typical-only SRAM model | `make power-loads` |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units (model: 39.28) | bench run `test=workload` |
@@ -24,14 +24,14 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | top's own cells | about 14,000 (restated 9,200); sign-off plans 28,000 and allows 42,000 | 9,590 by sign-off's count, buffers and ties aside | sign-off `size` |
 | outline | cluster at most 15,664 um2, top at most 90,122 um2 | 15,663 um2 and 90,120 um2 | sign-off `goals` |
 | power at full load | reported | cluster 26.20 mW at TT on the workload, of which the SRAMs 19.72 mW (estimate); top 118.60 mW with each cluster at its own figure | `signoff run` power |
-| idle and one-cluster power | at most 15% and 38% of full load | idle 9.9%, one cluster 29.1%: chip standard cells at TT 3.13, 9.15 and 31.46 mW from sign-off's runs of the three loads at both levels, with the SRAMs beside them (67.9, 72.7 and 87.1 mW, estimates) | `make power-loads`, `runs/power_loads.rst` |
+| idle and one-cluster power | at most 15% and 38% of full load | idle 10.0%, one cluster 29.1%: chip standard cells at TT 3.14, 9.17 and 31.47 mW from sign-off's runs of the three loads at both levels, with the SRAMs beside them (67.9, 72.7 and 87.1 mW, estimates) | `make power-loads`, `runs/power_loads.rst` |
 | flops behind clock gates | at least 90% | 96.8% of 12,542 flops in the chip on the final netlists | `make check-gating` |
-| SLVT share | at most 28% | 0% of 140,017 cells | `make check-gating` |
+| SLVT share | at most 28% | 0% of 138,654 cells | `make check-gating` |
 | control outputs known after reset | no X | 13 of 13 known over 300 cycles on the RTL, synthesized and final netlists | `make check-xprop` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (12,534 scan flops, longest 1,559) flushed through the final netlists of both levels, none of the 30 SRAMs enabled or changed; the cluster's 8 chains hold at most 306 flops | `make check-scan` |
-| flat timing | met across both levels | setup -70.9 ps at SS in the functional mode, on the same scan inputs of cluster 0 as the top's miss; hold +7.2 ps at FF and +19.8 ps at SS; shift met | `make check-flat` |
+| flat timing | met across both levels | setup +10.3 ps at SS and hold +2.7 ps at FF in the functional mode; shift +1,067.3 ps and +21.2 ps | `make check-flat` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI; cluster mutants 30 of 30 caught over all modules and 20 of 20 in control logic (with the cluster-port bench), top 30 of 30 and 19 of 20; coverage 100% and 98.5% of lines | `signoff run`, `.ci/run` |
-| release | `signoff run --release` | `pcc_cluster` SIGNOFF PASS (29 checks); `pcc_top` SIGNOFF FAIL on `slack` and `electrical`, the two open classes | `runs/backend_fifth.rst` |
+| release | `signoff run --release` | on this build: `pcc_cluster` RELEASE_CLUSTER; `pcc_top` not run on this build (a release run of the top takes about 50 minutes). Release 1.0: cluster SIGNOFF PASS, top SIGNOFF FAIL on the two classes then open | `runs/backend_sixth.rst`, `runs/backend_fifth.rst` |
 
 ## Layout of the repository
 
@@ -66,7 +66,7 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, retried after a stop on a pin without access point; part of `make signoff` |
 | `make proof` | the k-induction proof on the top's host arbiter and the cluster's host interface together: at most three queued requests with five credits, and no credit stall while the queue does not stall (SymbiYosys) |
 
-A full build took 4 hours 25 minutes of wall time from the first synthesis to the last own check, on a machine shared with trial runs and CI for its first two hours (cluster to its routed views 1 hour 16 minutes, the top's tree to GDS 2 hours 12 minutes of which 58 in detailed routing and 38 in the ECO, the top's sign-off 21 minutes, power loads and own checks 30 minutes) on 8 threads in the clean clone (`runs/backend_fifth.rst`).
+A full build took about 5 hours of wall time from the first synthesis to the top's sign-off verdict, with the power loads, own checks and hand-off views beside that sign-off run, on a machine shared with a trial run of the top until the top's ECO (cluster to its routed views 1 hour 10 minutes, the top's floorplan and placement again 12 minutes, its tree to GDS 2 hours 38 minutes of which 58 in detailed routing and 76 in extraction and the ECO, the top's sign-off 50 minutes) on 8 threads in the clean clone (`runs/backend_sixth.rst`).
 
 ## Closed and open
 
@@ -76,16 +76,17 @@ Closed:
 - the host credit loop: five credits and a three-entry request queue, proved with `make proof` on the arbiter and the queue together, and an AXI slave that holds a second write beat, so that a write stream moves one host access a cycle (`runs/bench_second.rst`);
 - constraints for both modes at both levels; the flow from synthesis to GDS at both levels on the fixed outline, with scan stitched by location, clock trees with leaves at their sinks, late port registers fed from an earlier level of their branch, the post-route ECO (slew, setup and hold on extracted parasitics, cells locked, changed nets and their neighbours' routed again) in the chain, threshold-swap repair, fill and GDS;
 - `pcc_cluster`: SIGNOFF PASS, 28 checks, on the three-entry queue and the fixed outline;
-- at the top, the classes that the previous build left open except setup: hold (-5.8 ps on 19 endpoints before, +7.2 ps now), clock-pin slew (71.0 ps before, 35.6 ps now) and port-register skew (68.6 ps before, 48.8 ps now); the ECO's detailed route no longer stops on a pin without access point;
+- `pcc_top`: SIGNOFF PASS, 29 checks. Hold (-5.8 ps on 19 endpoints two builds ago), clock-pin slew (71.0 ps) and port-register skew (68.6 ps) were closed on the earlier build; on this one the setup miss at cluster 0's scan inputs (-38.4 ps) is closed by a top flop at the head of each chain, beside cluster 0's scan input, and the slew misses on nets across the store SRAMs (8 pins, worst 400.6 ps) by a strong driver that the route stage and the ECO give such nets by their global-routed or extracted slew (`runs/backend_sixth.rst`);
+- flat timing across both levels (`make check-flat`), and every other own check;
+- the post-route ECO in the chain: slew, setup and hold on extracted parasitics, cells locked, changed nets and their neighbours' routed again, with a committed list of pins whose nets are routed again from the first attempt;
 - power and static drop at the idle, one-cluster and full-load runs at both levels on sign-off's basis (`make power-loads`, `runs/power_loads.rst`);
-- the hand-off views of both levels and their read-back (`make handoff`, `runs/handoff.rst`), and the integration notes (`doc/integration.rst`).
+- the hand-off views of both levels and their read-back (`make handoff`, `runs/handoff.rst`), and the integration notes (`doc/integration.rst`);
+- the untimed scan-flop `SI` pins in shift mode traced: 2,579 of 2,652 at the top and 2,320 of 2,361 in the cluster sit behind a clock gate whose test enable the shift SDC holds at 1, through which OpenSTA passes no edge; sign-off's shift runs time them (`make shift-untimed`).
 
-Open (every sign-off and own-check miss stands in `signoff/pending` with its figure and cause):
+Open (nothing is pending at sign-off; these are weaknesses and unfinished work):
 
-- `pcc_top` `slack`: setup -38.4 ps at SS in the functional mode on 7 scan inputs of cluster 0; the wire from the west scan pins to cluster 0's spine-side pins is longer than the 60% input budget leaves, and no repair closes it; the scan pins belong nearer the clusters (`runs/backend_fifth.rst`);
-- `pcc_top` `electrical`: 8 pins over their slew limit at SS, worst 400.6 ps, on nets across the store SRAMs; the committed ECO repairs slew with a 25% margin, which was not built through to sign-off;
-- flat timing (`make check-flat`): setup -70.9 ps at SS on the same scan inputs, read through the cluster's 170 ps of wire from its pin to its first scan flop; hold now met;
-- the committed ECO (commit d576c06) reads the SDC on the extracted parasitics; its second pass stopped in detailed routing, so the figures here come from the ECO of commit d3c0efc, whose port budgets counted from a register 32 ps earlier than sign-off's;
-- the estimated parasitics were compared with extraction (8.5% more wire capacitance extracted at the top) but not corrected;
+- the estimated parasitics were compared with extraction (8.5% more wire capacitance extracted at the top on the earlier build) but not corrected; the pre-route repairs keep margins instead, and the long-net step reads the global route's parasitics;
+- the ECO's pin list names one pin, found by the trial on this routed database; a different routed database may stop the router on another pin, which the retry then adds (one more attempt, about 50 minutes at the top);
 - no run of the main bench can reach the cluster's microcode-staging mutant, because no sequence at the top's ports reaches it; the cluster-port bench catches it (`runs/bench_second.rst`);
-- shift-mode timing leaves scan-flop `SI` pins untimed (2,652 at the top, 2,361 in the cluster), which the kit's conditional checks may cause; not traced (`runs/handoff.rst`).
+- of the untimed `SI` pins in shift mode, 73 at the top and 41 in the cluster are not traced to a gate (`doc/integration.rst`);
+- the top's hold at FF is +2.7 ps, less than the 4 to 6 ps by which flat timing has read hold worse than a block alone on other designs; flat timing here reads the same +2.7 ps.
