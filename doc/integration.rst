@@ -242,5 +242,5 @@ Further limits of the views:
 - The SRAMs are the kit's abstract macros. Their cells are empty in the GDS, their single Liberty view is typical and is used at every corner with a 10% derate, so every timing and power figure through them is an estimate. Their Liberty has no supply pins, and linking the LVS netlist reports the SRAMs' ``VDD`` and ``VSS`` connections as unknown ports (14 warnings in the cluster, 4 at the top).
 - DRC at sign-off judged 185 of 925 windows of the top and left 316,143 markers in 16 rules that stock blocks of the kit also break unjudged.
 - The supply pins of the top exist only in the abstract and the LVS netlist, as described under power. The timing models have no ``pg_pin`` groups: the cluster's lists ``VDD`` and ``VSS`` as plain inputs without arcs, and the top's has no supply pins.
-- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,361 endpoints of the top and 4,159 of the cluster without a timing check. Of these, 2,652 at the top and 2,361 in the cluster are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. Their clocks were traced on the final databases of the release 1.0 build (``runs/backend_sixth.rst``): 2,579 of the top's and 2,320 of the cluster's sit behind a clock gate whose test enable the ``shift`` SDC holds at 1, and OpenSTA passes no rising edge through an ICG whose ``SE`` is held at 1, so an OpenSTA session leaves those flops untimed in ``shift``; sign-off's ``shift`` runs time them. The other 73 at the top (54 whose clock path is more than 20 cells deep and was not followed to its end, 19 on ungated clocks) and 41 in the cluster (on ungated clocks) are not traced. The shift timing of the chains is therefore shown by sign-off's ``shift`` runs, not by these views.
+- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,361 endpoints of the top and 4,159 of the cluster without a timing check. Of these, 2,644 at the top and 2,361 in the cluster are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. Their clocks were traced on the final databases of the build of commit 0f1026e (``make shift-untimed``, ``runs/handoff.rst``): 2,571 of the top's and 2,320 of the cluster's sit behind a clock gate whose test enable the ``shift`` SDC holds at 1, and OpenSTA passes no rising edge through an ICG whose ``SE`` is held at 1, so an OpenSTA session leaves those flops untimed in ``shift``; sign-off's ``shift`` runs time them. The other 73 at the top (54 whose clock path is more than 20 cells deep and was not followed to its end, 19 on ungated clocks) and 41 in the cluster (on ungated clocks) are not traced. The shift timing of the chains is therefore shown by sign-off's ``shift`` runs, not by these views.
 - The kit has no metal fill rules, so the GDS holds fill cells but no metal fill.

@@ -144,3 +144,12 @@ The verdicts of the build::
 Both runs were made with ``--record``, which writes ``runs/signoff.csv`` and leaves the ``record`` check not applicable. The cluster's figures equal those of the earlier build to the last digit (setup +10.3 ps, hold +10.3 ps, drop 0.202% and 0.219%, 26.20 mW). ``signoff/pending`` is removed, since nothing is pending.
 
 The port-register skew at the top rose from 48.8 to 61.2 ps, 1.3 ps under its limit. The cause was not traced (the eight head flops are AXI port registers, and the ECO changed 175 cells against 52 before, but neither was read against the registers' arrivals). It passes with little to spare and is the first figure to watch on a later change at the top. The top's hold at FF, +2.7 ps, is also small; flat timing reads the same figure.
+
+Release runs
+------------
+
+``signoff run --release`` on the cluster's databases of this build, beside the top's sign-off run::
+
+  SIGNOFF PASS pcc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its ``record`` check passing against ``runs/signoff.csv`` (21 of 21 figures). The top's release run was started on the same databases after its sign-off run and had not finished when this record was committed.

@@ -166,3 +166,36 @@ The chain lengths were traced from ``scan_out[k]`` back to ``scan_in[k]`` throug
 The checks were seen to fail once on the earlier clean build (an abstract without the ``irq`` pin, and the cluster's GDS read as ``pcc_top``), and that was not repeated here.
 
 Not checked: the slack of the read-back against any limit, the GDS against the netlists (sign-off LVS covers the flow's GDS), the timing models against flat timing of the netlists, the SDC in any tool other than OpenROAD, and the scan flush through this build's netlists (``make check-scan``).
+
+Third clean build
+-----------------
+
+``make handoff`` built the views of both levels from the final databases of the build of commit 0f1026e (``backend_sixth.rst``) and read them back; all six read-backs pass:
+
+.. code-block:: text
+
+   HANDOFF PASS pcc_cluster gds
+   sdc pcc_cluster.func.sdc: 0 unconstrained endpoints
+   sta pcc_cluster func slow: setup 10.3 ps, hold 39.1 ps
+   sta pcc_cluster func fast: setup 229.2 ps, hold 10.3 ps
+   HANDOFF PASS pcc_cluster logic
+   sdc pcc_cluster.shift.sdc: 4159 unconstrained endpoints
+   HANDOFF PASS pcc_cluster physical
+   HANDOFF PASS pcc_top gds
+   sdc pcc_top.func.sdc: 0 unconstrained endpoints
+   sta pcc_top func slow: setup 6.8 ps, hold 28.4 ps
+   sta pcc_top func fast: setup 230.0 ps, hold 2.7 ps
+   HANDOFF PASS pcc_top logic
+   sdc pcc_top.shift.sdc: 4361 unconstrained endpoints
+   sta pcc_top shift slow: setup 1067.3 ps, hold 72.4 ps
+   sta pcc_top shift fast: setup 1163.4 ps, hold 28.5 ps
+   HANDOFF PASS pcc_top physical
+
+The hand-off SDC now agrees with sign-off at the top (+6.8 ps at SS, +2.7 ps at FF). The untimed ``SI`` pins of ``shift`` were traced on the same databases (``make shift-untimed``):
+
+.. code-block:: text
+
+   shift-untimed pcc_cluster: 2361 SI pins and 1798 other endpoints without a check; SI by clock source: port 41 icg 2320
+   shift-untimed pcc_top: 2644 SI pins and 1717 other endpoints without a check; SI by clock source: deep 54 icg 2571 port 19
+
+Behind a gate (``icg``) the flops are left untimed by OpenSTA, which passes no rising edge through an ICG whose ``SE`` the ``shift`` SDC holds at 1; sign-off's ``shift`` runs time them. ``deep`` means a clock path of more than 20 cells that was not followed to its end, ``port`` an ungated clock; those 73 and 41 pins are not traced further. The chain lengths and clock arrivals of this build's views were not traced again; the tables of ``doc/integration.rst`` hold the release 1.0 build's.

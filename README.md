@@ -31,7 +31,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (12,534 scan flops, longest 1,559) flushed through the final netlists of both levels, none of the 30 SRAMs enabled or changed; the cluster's 8 chains hold at most 306 flops | `make check-scan` |
 | flat timing | met across both levels | setup +10.3 ps at SS and hold +2.7 ps at FF in the functional mode; shift +1,067.3 ps and +21.2 ps | `make check-flat` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI; cluster mutants 30 of 30 caught over all modules and 20 of 20 in control logic (with the cluster-port bench), top 30 of 30 and 19 of 20; coverage 100% and 98.5% of lines | `signoff run`, `.ci/run` |
-| release | `signoff run --release` | on this build: `pcc_cluster` RELEASE_CLUSTER; `pcc_top` not run on this build (a release run of the top takes about 50 minutes). Release 1.0: cluster SIGNOFF PASS, top SIGNOFF FAIL on the two classes then open | `runs/backend_sixth.rst`, `runs/backend_fifth.rst` |
+| release | `signoff run --release` | on this build: `pcc_cluster` SIGNOFF PASS (29 checks, `record` within its bars against `runs/signoff.csv`); `pcc_top` started on the same databases and not finished when these records were committed. Release 1.0 (the earlier build): cluster SIGNOFF PASS, top SIGNOFF FAIL on the two classes then open | `runs/backend_sixth.rst`, `runs/backend_fifth.rst` |
 
 ## Layout of the repository
 
@@ -81,7 +81,7 @@ Closed:
 - the post-route ECO in the chain: slew, setup and hold on extracted parasitics, cells locked, changed nets and their neighbours' routed again, with a committed list of pins whose nets are routed again from the first attempt;
 - power and static drop at the idle, one-cluster and full-load runs at both levels on sign-off's basis (`make power-loads`, `runs/power_loads.rst`);
 - the hand-off views of both levels and their read-back (`make handoff`, `runs/handoff.rst`), and the integration notes (`doc/integration.rst`);
-- the untimed scan-flop `SI` pins in shift mode traced: 2,579 of 2,652 at the top and 2,320 of 2,361 in the cluster sit behind a clock gate whose test enable the shift SDC holds at 1, through which OpenSTA passes no edge; sign-off's shift runs time them (`make shift-untimed`).
+- the untimed scan-flop `SI` pins in shift mode traced: 2,571 of 2,644 at the top and 2,320 of 2,361 in the cluster sit behind a clock gate whose test enable the shift SDC holds at 1, through which OpenSTA passes no edge; sign-off's shift runs time them (`make shift-untimed`).
 
 Open (nothing is pending at sign-off; these are weaknesses and unfinished work):
 
