@@ -98,7 +98,7 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 247.7 to 381.5 ps (SS) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. With the constraints' ``BUFx4_ASAP7_75t_R`` in front of ``clk`` the flow's final stage read 247.0 to 775.1 ps at SS. The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
 
-The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` in ``func`` (``u_axi_slave.refused`` for ``clk`` and ``u_apb_regs.hold_addr[2]`` for ``pclk``). That register is found on the extracted parasitics. The flow's final stage reads its SDC before the parasitics and took ``u_thru_pipe.stage1_data[102]``, whose clock arrives 31.7 ps earlier, so it read -6.0 ps on the worst input path where the hand-off SDC reads -37.7 ps. Sign-off read -38.4 ps on the same path, so the chip should use the hand-off SDC. At sign-off the port registers of ``clk`` stood at most 48.8 ps from their mean arrival at SS (1,050 registers, worst ``u_axi_slave.s_axi_rdata[98]`` at 604.5 ps against a mean of 653.3 ps), within the specification's 62.5 ps.
+The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` in ``func`` (on the build of commit 0f1026e, ``u_apb_regs.response_rdata[12]`` for ``clk`` and ``u_apb_regs.hold_addr[2]`` for ``pclk``). That register is found on the extracted parasitics, and the flow's ECO reads the SDC on them too, so on that build the flow's final stage, the hand-off SDC and sign-off all read +6.8 ps at SS on the worst path. At sign-off the port registers of ``clk`` stood at most 61.2 ps from their mean arrival at SS, within the specification's 62.5 ps.
 
 Timing budgets
 --------------
