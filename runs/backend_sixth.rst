@@ -152,4 +152,8 @@ Release runs
 
   SIGNOFF PASS pcc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with its ``record`` check passing against ``runs/signoff.csv`` (21 of 21 figures). The top's release run was started on the same databases after its sign-off run and had not finished when this record was committed.
+with its ``record`` check passing against ``runs/signoff.csv`` (21 of 21 figures). The top's release run on the same databases, started after its sign-off run::
+
+  SIGNOFF PASS pcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with its ``record`` check passing (23 of 23 figures). The records commit is tagged ``v1.1``.

@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Both levels sign off.** One build of the whole design by `make signoff` in a clean clone with an empty build folder, whose flow and configuration are those of commit 0f1026e (the clone started at 5fe6d8d and advanced only over commits that changed no file a finished stage had read), reads SIGNOFF PASS at `pcc_cluster` (28 checks) and at `pcc_top` (29 checks), and every own check passes, flat timing across both levels included. `signoff/pending` is gone: nothing is pending. The figures below come from that build and from the sign-off runs, power loads and own checks made on it (`runs/backend_sixth.rst`); `runs/signoff.csv` holds its figures. The top's sign-off run inside `make signoff` was stopped once its equivalence check had failed on cluster 0's scan inputs, which the new scan order rewires, and the same command was run on the same databases after the configuration was corrected (`runs/backend_sixth.rst`). Release 1.0 (tag `v1.0`) is the earlier build, on which the top was open.
+**Both levels sign off.** One build of the whole design by `make signoff` in a clean clone with an empty build folder, whose flow and configuration are those of commit 0f1026e (the clone started at 5fe6d8d and advanced only over commits that changed no file a finished stage had read), reads SIGNOFF PASS at `pcc_cluster` (28 checks) and at `pcc_top` (29 checks), and every own check passes, flat timing across both levels included. `signoff/pending` is gone: nothing is pending. The figures below come from that build and from the sign-off runs, power loads and own checks made on it (`runs/backend_sixth.rst`); `runs/signoff.csv` holds its figures. The top's sign-off run inside `make signoff` was stopped once its equivalence check had failed on cluster 0's scan inputs, which the new scan order rewires, and the same command was run on the same databases after the configuration was corrected (`runs/backend_sixth.rst`). `signoff run --release` passes at both levels on the same databases, and the build is tagged `v1.1`. Release 1.0 (tag `v1.0`) is the earlier build, on which the top was open.
 
 **RTL.** The RTL was frozen at commit b9a0649. Two changes followed, each with its reason in the design review record (D7, D8): the host credit loop has five credits and a three-entry request queue (commit 253339d), and the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
 
@@ -31,7 +31,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (12,534 scan flops, longest 1,559) flushed through the final netlists of both levels, none of the 30 SRAMs enabled or changed; the cluster's 8 chains hold at most 306 flops | `make check-scan` |
 | flat timing | met across both levels | setup +10.3 ps at SS and hold +2.7 ps at FF in the functional mode; shift +1,067.3 ps and +21.2 ps | `make check-flat` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels, also in CI; cluster mutants 30 of 30 caught over all modules and 20 of 20 in control logic (with the cluster-port bench), top 30 of 30 and 19 of 20; coverage 100% and 98.5% of lines | `signoff run`, `.ci/run` |
-| release | `signoff run --release` | on this build: `pcc_cluster` SIGNOFF PASS (29 checks, `record` within its bars against `runs/signoff.csv`); `pcc_top` started on the same databases and not finished when these records were committed. Release 1.0 (the earlier build): cluster SIGNOFF PASS, top SIGNOFF FAIL on the two classes then open | `runs/backend_sixth.rst`, `runs/backend_fifth.rst` |
+| release | `signoff run --release` | on this build: `pcc_cluster` SIGNOFF PASS (29 checks, `record` within its bars against `runs/signoff.csv`); `pcc_top` SIGNOFF PASS (30 checks, `record` 23 of 23 within its bars). Tag `v1.1`. Release 1.0 (the earlier build): cluster SIGNOFF PASS, top SIGNOFF FAIL on the two classes then open | `runs/backend_sixth.rst`, `runs/backend_fifth.rst` |
 
 ## Layout of the repository
 
