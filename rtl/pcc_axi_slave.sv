@@ -120,9 +120,11 @@ module pcc_axi_slave (
   logic         w_accept;
   logic         w_free;
   logic         next_full;
-  logic [127:0] next_data;
-  logic [15:0]  next_strb;
-  logic         next_last;
+  logic [1:0][127:0] slot_data;
+  logic [1:0][15:0]  slot_strb;
+  logic [1:0]   slot_last;
+  logic         head;
+  logic         tail;
 
   logic         take_write;
   logic         take_read;
@@ -155,6 +157,8 @@ module pcc_axi_slave (
   logic         low_sent;
   logic         need_low;
   logic         need_high;
+  logic         beat_clear;
+  logic         last_access;
   logic         ucode_write;
   logic         half;
   logic [7:0]   half_bytes;
@@ -311,7 +315,11 @@ module pcc_axi_slave (
     endcase
   end
 
-  assign write_beat_done = (state == WRITE) && w_full && (refused || !(need_low || need_high) || beat_accesses_done);
+  // the same as refused, nothing left or the last access accepted, written
+  // so that the target's ready is the only late input of the beat's end
+  assign beat_clear = refused || !(need_low || need_high);
+  assign last_access = !need_low || !need_high;
+  assign write_beat_done = (state == WRITE) && w_full && (beat_clear || (last_access && target_ready));
 
   // byte lanes of the beat are registered with its address
   always_ff @(posedge clk) begin
@@ -343,25 +351,33 @@ module pcc_axi_slave (
   assign w_accept = s_axi_wvalid && s_axi_wready;
   assign w_free = !w_full || write_beat_done;
 
+  // two slots used in turn. a beat stays in the slot it was written to, so
+  // the end of a beat moves only the head and never loads 145 data flops
   always_ff @(posedge clk) begin
-    if (w_free && next_full) begin
-      w_data <= next_data;
-      w_strb <= next_strb;
-      w_last <= next_last;
-    end else if (w_free && w_accept) begin
-      w_data <= s_axi_wdata;
-      w_strb <= s_axi_wstrb;
-      w_last <= s_axi_wlast;
+    if (w_accept) begin
+      slot_data[tail] <= s_axi_wdata;
+      slot_strb[tail] <= s_axi_wstrb;
+      slot_last[tail] <= s_axi_wlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!w_free && w_accept) begin
-      next_data <= s_axi_wdata;
-      next_strb <= s_axi_wstrb;
-      next_last <= s_axi_wlast;
+    if (!rst_n) begin
+      head <= 1'b0;
+      tail <= 1'b0;
+    end else begin
+      if (write_beat_done) begin
+        head <= !head;
+      end
+      if (w_accept) begin
+        tail <= !tail;
+      end
     end
   end
+
+  assign w_data = slot_data[head];
+  assign w_strb = slot_strb[head];
+  assign w_last = slot_last[head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
