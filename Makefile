@@ -49,7 +49,7 @@ build/signoff/pcc_top/report.json: $(TOP_BUILD)/final.gds build/signoff/pcc_clus
 # a failed sign-off run still leaves the own checks to run
 signoff:
 	$(MAKE) -j2 build/signoff/pcc_top/report.json; judged=$$?; \
-	  $(MAKE) -k -j3 power-runs $(OWN_CHECKS_BUT_POWER) XCHECK_VIEWS="rtl synth final"; checked=$$?; \
+	  $(MAKE) -k -j3 power-runs $(OWN_CHECKS_BUT_POWER) CHECK_STAGE=final XCHECK_VIEWS="rtl synth final"; checked=$$?; \
 	  $(MAKE) check-power && exit $$((judged || checked))
 
 # power and static drop of the idle, one-cluster and full-load bench runs at

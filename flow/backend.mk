@@ -80,13 +80,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/pcc_top/route.tcl flow/pcc_top
 	@grep "FLW-0070" $(TOP_BUILD)/route.log
 
 # slew, setup and hold repaired on the routed top's extracted parasitics,
-# with the changed nets routed again; a stop on a pin without access point
-# is retried with that pin's net routed again as well
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/pcc_top/long_nets.tcl flow/pcc_top/eco_access_pins.txt flow/common/eco_attempts.sh
-	$(call run_stage,$(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_extract.tcl,$(TOP_BUILD)/eco_extract.log)
-	@echo "flow/pcc_top/eco.tcl -> $(TOP_BUILD)/eco.log"
-	@$(FLOW_ENV) $(BACKEND_ENV) flow/common/eco_attempts.sh flow/pcc_top/eco.tcl $(TOP_BUILD)
-	@grep "FLW-009[0149]" $(TOP_BUILD)/eco.log
+# with the changed nets routed again, in rounds until extraction meets
+# timing (at most three); a stop on a pin without access point is retried
+# with that pin's net routed again as well
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/pcc_top/eco_extract.tcl flow/pcc_top/eco.tcl flow/pcc_top/long_nets.tcl \
+    flow/pcc_top/eco_access_pins.txt flow/common/eco_attempts.sh flow/common/eco_rounds.sh
+	@$(FLOW_ENV) $(BACKEND_ENV) flow/common/eco_rounds.sh flow/pcc_top/eco.tcl flow/pcc_top/eco_extract.tcl $(TOP_BUILD)
 
 # the last setup misses, repaired by threshold swaps on extracted parasitics
 $(TOP_BUILD)/repair_swaps.txt: $(TOP_BUILD)/eco.odb flow/pcc_top/repair.tcl flow/common/repair_routed.tcl

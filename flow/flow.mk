@@ -87,12 +87,15 @@ ci-flow: $(CLUSTER_BUILD)/pdn.odb
 	$(call run_stage,LEVEL=pcc_cluster STAGE=global_place $(OPENROAD) flow/check_floorplan.tcl,$(CLUSTER_BUILD)/ci_check_floorplan.log)
 	@grep -h "FLW-003[2]\|FLW-004" $(CLUSTER_BUILD)/ci_checks.log $(CLUSTER_BUILD)/ci_check_floorplan.log
 
-# top, on the placed cluster's abstract
+# top. its floorplan and placement wait for the routed cluster's views,
+# which the top's tree and routing are built on; a top placed against the
+# placed cluster's abstract and routed against the routed one lost 100 ps
+# at global route
 $(TOP_BUILD)/synth.v: $(TOP_RTL) flow/common/synth.tcl $(FLOW_BUILD)/lib/.unpacked
 	$(call run_stage,DESIGN=pcc_top OUT_DIR=$(TOP_BUILD) CLOCK_PERIOD_PS=1250 BLACKBOXES=pcc_cluster RTL_FILES="$(TOP_RTL)" yosys -c flow/common/synth.tcl,$(TOP_BUILD)/synth.log)
 	@python3 flow/common/count_cells.py $(TOP_BUILD)/synth_stat.txt | tee $(TOP_BUILD)/cell_count.txt
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(CLUSTER_BUILD)/abstract/pcc_cluster.lef flow/pcc_top/setup.tcl flow/pcc_top/floorplan.tcl $(FLOW_COMMON)
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(CLUSTER_BUILD)/abstract/routed.stamp flow/pcc_top/setup.tcl flow/pcc_top/floorplan.tcl $(FLOW_COMMON)
 	$(call run_stage,$(OPENROAD) flow/pcc_top/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
 # the IR check's bump source points are committed with the configuration

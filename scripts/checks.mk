@@ -1,7 +1,9 @@
 # project checks that the sign-off command does not make
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 XCHECK_VIEWS ?= rtl synth
-GATING_STAGE ?= latest
+
+# latest takes the last stage built, final only the final databases
+CHECK_STAGE ?= latest
 
 # A check that dies without its verdict line still fails with one.
 define run_check
@@ -20,20 +22,20 @@ check-xprop:
 	$(call run_check,xprop,scripts/xcheck.sh $(XCHECK_VIEWS))
 
 check-gating:
-	$(call run_check,gating,python3 scripts/gating.py --stage $(GATING_STAGE))
+	$(call run_check,gating,python3 scripts/gating.py --stage $(CHECK_STAGE))
 
 check-util:
-	$(call run_check,util,$(CHECK_OPENROAD) scripts/utilization.tcl)
+	$(call run_check,util,UTIL_STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/utilization.tcl)
 
 check-clock:
-	$(call run_check,clock,$(CHECK_OPENROAD) scripts/clock_report.tcl)
+	$(call run_check,clock,CLOCK_STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/clock_report.tcl)
 
 # reads the reports of make power-runs
 check-power:
 	$(call run_check,power,python3 scripts/power_loads.py $(POWER_OUT))
 
 check-scan:
-	$(call run_check,scan,python3 scripts/scan_flush.py --level pcc_top)
+	$(call run_check,scan,python3 scripts/scan_flush.py --level pcc_top --stage $(CHECK_STAGE))
 
 check-flat:
 	$(call run_check,flat,sta -no_init -exit scripts/flat_timing.tcl)

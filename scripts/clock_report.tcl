@@ -1,7 +1,12 @@
-# usage: [CLOCK_SELFTEST_BAD=1] openroad -no_init -no_splash -exit scripts/clock_report.tcl
+# usage: [CLOCK_STAGE=final|latest] [CLOCK_SELFTEST_BAD=1] openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set work build/checks/clock
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "latest"}]
+if {$stage ni {final latest}} {
+  puts "CLOCK FAIL: unknown stage $stage"
+  exit 1
+}
 file mkdir $work
 set macros {
   pcc_cluster {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
@@ -13,7 +18,8 @@ proc tree_database {level} {
   if {[info exists ::env(CLOCK_SELFTEST_BAD)] && $::env(CLOCK_SELFTEST_BAD) && $level eq "pcc_cluster"} {
     return build/flow/pcc_cluster/place.odb
   }
-  foreach name {final route clock cts} {
+  set order [expr {$::stage eq "final" ? {final} : {final route clock cts}}]
+  foreach name $order {
     set path build/flow/$level/$name.odb
     if {[file exists $path] && [file size $path] > 0} {
       return $path
@@ -29,6 +35,15 @@ proc first_file {paths} {
     }
   }
   return ""
+}
+
+# the final stage never falls back to placement estimates
+proc parasitics_of {level corner} {
+  set paths [list build/flow/$level/final_$corner.spef build/flow/$level/final.spef]
+  if {$::stage ne "final"} {
+    set paths [linsert $paths 1 build/flow/$level/$corner.spef]
+  }
+  return [first_file $paths]
 }
 
 # One level at one corner. Each corner is read in a session of its own,
@@ -52,10 +67,13 @@ if {[info exists ::env(CLOCK_LEVEL)]} {
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
 
-  set spef [first_file [list build/flow/$level/final_$corner.spef build/flow/$level/$corner.spef build/flow/$level/final.spef]]
+  set spef [parasitics_of $level $corner]
   if {$spef ne ""} {
     read_spef $spef
     set parasitics $spef
+  } elseif {$stage eq "final"} {
+    puts "CLOCK RESULT $level $corner no_parasitics"
+    exit 1
   } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -103,12 +121,22 @@ set failed 0
 set figures {}
 foreach level {pcc_cluster pcc_top} {
   set database [tree_database $level]
+  if {$database eq "" && $stage eq "final"} {
+    puts "$level: build/flow/$level/final.odb missing or empty"
+    set failed 1
+    continue
+  }
   if {$database eq ""} {
     puts "$level: no clock tree yet (no final, route, clock or cts database under build/flow/$level)"
     set failed 1
     continue
   }
   foreach corner {slow fast} {
+    if {$stage eq "final" && [parasitics_of $level $corner] eq ""} {
+      puts "$level $corner: no final SPEF under build/flow/$level"
+      set failed 1
+      continue
+    }
     set log $work/${level}_$corner.log
     catch {exec env CLOCK_LEVEL=$level CLOCK_CORNER=$corner openroad -no_init -no_splash -threads 1 \
       -exit [info script] > $log 2>@1}

@@ -95,7 +95,7 @@ def netlist_for(level, stage):
         for path in candidates[name]:
             if os.path.exists(path) and os.path.getsize(path) > 0:
                 return path
-    raise FileNotFoundError("missing " + " or ".join(path for name in order for path in candidates[name]))
+    raise FileNotFoundError("missing or empty " + " or ".join(path for name in order for path in candidates[name]))
 
 
 def odb_to_verilog(path, level):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scan_flush.py [--level pcc_top|pcc_cluster] [--selftest-bad]
+# usage: scan_flush.py [--level pcc_top|pcc_cluster] [--stage final|latest] [--selftest-bad]
 import argparse
 import os
 import random
@@ -25,10 +25,12 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def stitched_netlist(level):
+def stitched_netlist(level, stage):
     final = f"{BUILD}/{level}/final.v"
     if os.path.exists(final) and os.path.getsize(final) > 0:
         return final
+    if stage == "final":
+        raise CheckError(f"{final} missing or empty")
     placed = f"{BUILD}/{level}/place.odb"
     if not os.path.exists(placed):
         raise CheckError(f"no stitched netlist yet: {final} and {placed} missing")
@@ -130,6 +132,7 @@ def damage(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", default="pcc_top", choices=sorted(CHAINS))
+    parser.add_argument("--stage", default="latest", choices=["final", "latest"])
     parser.add_argument("--selftest-bad", action="store_true",
                         help="cut one chain in a copy of the netlist; the check must fail")
     options = parser.parse_args()
@@ -141,7 +144,7 @@ def main():
         levels = ["pcc_top", "pcc_cluster"] if level == "pcc_top" else ["pcc_cluster"]
         netlists = {}
         for name in levels:
-            source = stitched_netlist(name)
+            source = stitched_netlist(name, options.stage)
             if options.selftest_bad and name == "pcc_cluster":
                 source = damage(source)
             joined = f"{WORK}/{name}_ports.v"

@@ -5,7 +5,8 @@
 # on its guides
 script=$1
 build=$2
-log=$build/eco.log
+result=${ECO_RESULT:-eco}
+log=$build/$result.log
 pins=$build/eco_access_pins.txt
 rm -f "$pins"
 # pins that an earlier run of the same ECO on the same routed database
@@ -22,7 +23,7 @@ for attempt in 1 2 3; do
   if openroad -no_init -no_splash -exit "$script" > "$log" 2>&1; then
     exit 0
   fi
-  cp "$log" "$build/eco_attempt$attempt.log"
+  cp "$log" "$build/${result}_attempt$attempt.log"
   pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -1)
   if [ -z "$pin" ]; then
     tail -40 "$log"

@@ -37,7 +37,10 @@ lassign [routed_state $block] cells_before pins_before
 # swapping a master calls the global router, which must have started;
 # it is never ended, since ending it rips up the swapped cells' nets
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+if {![info exists repair_options]} {
+  set repair_options {}
+}
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 {*}$repair_options
 
 # the swap move can also pick a wider cell of the other flavor
 # (BUFx2_L for BUFx3_L at the top), which overlaps its neighbour: those

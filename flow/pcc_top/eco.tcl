@@ -1,6 +1,8 @@
 source flow/pcc_top/setup.tcl
 source flow/pcc_top/long_nets.tcl
-read_db $build/route.odb
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set result [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "eco"}]
+read_db $build/$source.odb
 design_settings
 set ::clock_tree_built 1
 file mkdir $build/reports
@@ -11,20 +13,25 @@ file mkdir $build/reports
 # register nearest the mean clock arrival, which sign-off finds on them;
 # read before them, it chose a register 32 ps earlier. the SPEF is read
 # again after the SDC, whose loads would otherwise be timed wrongly.
+# the placement estimate comes first: a net that the repair changes loses
+# its extracted parasitics and is timed on that estimate. without one it
+# was timed with no wire at all, and a repair that read +5.9 ps extracted
+# at -66.5 ps once routed.
+estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/eco_source.spef
+  read_spef -corner $corner $build/${source}_eco.spef
 }
 read_sdc constraints/pcc_top.func.sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $build/eco_source.spef
+  read_spef -corner $corner $build/${source}_eco.spef
 }
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 90 [format "eco: routed WNS %.1f ps, hold %.1f ps" $wns $hold]
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before_drv.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${result}_before_drv.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
-  > $build/reports/eco_before_hold.rpt
+  > $build/reports/${result}_before_hold.rpt
 
 # cells and their pins before the repair
 set block [ord::get_db_block]
@@ -67,6 +74,9 @@ drive_long_nets 0.8 40
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 92 [format "eco: repaired, WNS %.1f ps, hold %.1f ps, changed nets on estimates" $wns $hold]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
@@ -172,7 +182,8 @@ if {[file exists $access_file]} {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
-      utl::error FLW 93 "eco: no instance for $pin"
+      utl::warn FLW 93 "eco: no instance for $pin on this database"
+      continue
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
     set wire [$net getWire]
@@ -194,10 +205,10 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
   }
 }
 utl::info FLW 91 "eco: $moved cells new, moved or resized; $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${result}_congestion.rpt
 
-file delete $build/reports/eco_drc.rpt
+file delete $build/reports/${result}_drc.rpt
 detailed_route -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1 \
-  -output_drc $build/reports/eco_drc.rpt
-check_antennas -report_file $build/reports/eco_antenna.rpt
-write_db $build/eco.odb
+  -output_drc $build/reports/${result}_drc.rpt
+check_antennas -report_file $build/reports/${result}_antenna.rpt
+write_db $build/$result.odb
