@@ -120,11 +120,9 @@ module pcc_axi_slave (
   logic         w_accept;
   logic         w_free;
   logic         next_full;
-  logic [1:0][127:0] slot_data;
-  logic [1:0][15:0]  slot_strb;
-  logic [1:0]   slot_last;
-  logic         head;
-  logic         tail;
+  logic [127:0] next_data;
+  logic [15:0]  next_strb;
+  logic         next_last;
 
   logic         take_write;
   logic         take_read;
@@ -351,33 +349,25 @@ module pcc_axi_slave (
   assign w_accept = s_axi_wvalid && s_axi_wready;
   assign w_free = !w_full || write_beat_done;
 
-  // two slots used in turn. a beat stays in the slot it was written to, so
-  // the end of a beat moves only the head and never loads 145 data flops
   always_ff @(posedge clk) begin
-    if (w_accept) begin
-      slot_data[tail] <= s_axi_wdata;
-      slot_strb[tail] <= s_axi_wstrb;
-      slot_last[tail] <= s_axi_wlast;
+    if (w_free && next_full) begin
+      w_data <= next_data;
+      w_strb <= next_strb;
+      w_last <= next_last;
+    end else if (w_free && w_accept) begin
+      w_data <= s_axi_wdata;
+      w_strb <= s_axi_wstrb;
+      w_last <= s_axi_wlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= 1'b0;
-      tail <= 1'b0;
-    end else begin
-      if (write_beat_done) begin
-        head <= !head;
-      end
-      if (w_accept) begin
-        tail <= !tail;
-      end
+    if (!w_free && w_accept) begin
+      next_data <= s_axi_wdata;
+      next_strb <= s_axi_wstrb;
+      next_last <= s_axi_wlast;
     end
   end
-
-  assign w_data = slot_data[head];
-  assign w_strb = slot_strb[head];
-  assign w_last = slot_last[head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
