@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The architecture plan was reviewed against the requirements by three independent passes, each looking for one kind of failure: ordinary operation, limits and errors with mode changes, and the budgets. A second review of the plan later added the cases D1 to D6, and work on the frozen RTL added D7 and D8. Each row below gives the failing case, its severity, the change that followed and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The architecture plan was reviewed against the requirements by three independent passes, each looking for one kind of failure: ordinary operation, limits and errors with mode changes, and the budgets. A second review of the plan later added the cases D1 to D6, and work on the frozen RTL added D7 to D9. Each row below gives the failing case, its severity, the change that followed and the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,11 @@ The architecture plan was reviewed against the requirements by three independent
      - serious
      - Five credits, one per cycle of the round trip, give one access per cycle into a cluster that is not stalling its queue. The AXI slave, which took one write beat in three cycles, holds a second beat behind the one being sent.
      - ``make proof`` (four credits fail the rate assertion), ``host_port`` (no credit stall in 2,048 full writes or reads), ``flags`` (``FIGURE reload_cycles`` 544), ``workload`` (``FIGURE host_accesses_per_cycle`` 1.000, 0.667 before)
+   * - D9
+     - The end of a write beat (its byte lanes and strobes, the halves still to send and the target's ready) was the load enable of both write-data registers, 290 flops, through about 25 cells from ``burst_write``. On a rebuild of release 1.1 it read -135 ps at the top's global route and was closed only by the post-route ECO (``runs/rebuild_1_1.rst``).
+     - serious
+     - The beat's end is written as the beat being refused or empty, or one access left and the target ready, so that the target's ready is its only late input and the chain through the access's acceptance is gone. The cycle behaviour is unchanged. Holding the data in two slots used in turn, so that the beat's end loads no data flop, was tried and set aside: its head pointer drove 145 multiplexers ahead of the beat's end, and the top's global route read -293.8 ps with three overflowing cells.
+     - every run of the top bench (``workload`` ``FIGURE host_accesses_per_cycle`` 1.000), the top's global route (``runs/rebuild_1_1.rst``)
 
 On the frozen RTL (``runs/backend_third.rst``) the covering runs stand as follows. R8: the four-state reset run leaves 13 of 13 control outputs known on the RTL, synthesized and final netlists. R12: the scan flush through the final netlists enables and changes no SRAM, and sign-off's gate-level run of ``resets`` on the final cluster netlist now passes, because the SRAM wrappers also hold chip enable off in the edge after a reset and the per-cluster reset register stays off the chains. D3: ``crossings`` passes at the top on the final netlist, with the reset synchronizer and the APB handshake listed. D4 and R15: the top's ``ir`` run carries each cluster's own 25.03 mW and reads 1.03% on VDD and 1.04% on VSS, within the 2.0% share; the cluster reads 0.121% and 0.175%. R16: on the final netlists idle is 13.6% and one cluster 28.2% of full-load cell power, with the SRAM power reported beside. On the second clean build (``runs/backend_fifth.rst``) the top's ``ir`` run reads 1.081% and 1.092% with each cluster at its own 26.20 mW, the cluster 0.202% and 0.219%, and sign-off's runs of the three loads give idle 9.9% and one cluster 29.1% of full-load cell power (``runs/power_loads.rst``).
 

@@ -191,3 +191,29 @@ The own checks ran on the third clean build (``backend_sixth.rst``, commit 0f102
      - slow func: setup +10.3 ps (TNS 0), hold +26.0 ps; slow shift: +1,067.3 ps, +62.1 ps; fast func: +229.5 ps, +2.7 ps; fast shift: +1,163.4 ps, +21.2 ps
 
 The scan inputs of cluster 0, which flat timing missed by 70.9 ps on the earlier build, now come from the top flop that heads each chain. Flat hold at the fast corner (+2.7 ps) equals the top's own sign-off figure.
+
+Final databases only
+--------------------
+
+On the rebuild of release 1.1 (``rebuild_1_1.rst``) the top's final database was missing, and the gating, utilization and scan checks judged its placement while the clock report read its routed database on placement estimates, all printing PASS. Under ``make signoff`` every own check is now given ``CHECK_STAGE=final``: it reads only ``final.odb``, ``final.v`` and the final SPEF of each level, and fails when one is missing or empty (a developer's ``make check-gating`` still takes the latest stage). Each was run once in a checkout without final databases, first with no build folder, then with empty ``final.odb`` and ``final.v`` beside non-empty placed and routed databases at both levels, and the clock report also with an empty ``final.spef``. Every run exited with status 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``make check-gating CHECK_STAGE=final``
+     - ``GATING FAIL: missing or empty build/flow/pcc_cluster/final.v or build/flow/pcc_cluster/final.odb``
+   * - ``make check-util CHECK_STAGE=final``
+     - ``pcc_cluster: no final database under build/flow/pcc_cluster``, the same for ``pcc_top``, ``UTILIZATION FAIL``
+   * - ``make check-clock CHECK_STAGE=final``
+     - ``pcc_cluster: build/flow/pcc_cluster/final.odb missing or empty``, the same for ``pcc_top``, ``CLOCK FAIL: no clock tree figures``; with an empty ``final.spef``: ``pcc_top slow: no final SPEF under build/flow/pcc_top`` and the same for each level and corner
+   * - ``make check-scan CHECK_STAGE=final``
+     - ``SCAN FLUSH FAIL pcc_top: build/flow/pcc_top/final.v missing or empty``
+   * - ``make check-xprop XCHECK_VIEWS=final``
+     - ``XCHECK FAIL final: build/flow/pcc_top/final.v missing``
+   * - ``make check-flat``
+     - ``FLAT TIMING FAIL: no routed data yet (missing pcc_top final netlist, pcc_top slow SPEF, ...)``
+
+The clock report's guard inside a session, which refuses placement estimates in the final stage, has not been seen to fail, because the check before the sessions start stops first on a missing SPEF.

@@ -413,6 +413,52 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - 80.9%
      - ``backend_sixth.rst``
 
+   * - rebuild of release 1.1, top, global route
+     - global route
+     - -135.0
+     - -5,443.2
+     - +9.4
+     - 0
+     - -
+     - -
+     - ``rebuild_1_1.rst``
+   * - rebuild of release 1.1, top, ECO and repair
+     - repair (stopped)
+     - -66.5 (extracted)
+     - -
+     - -1.4
+     - 0
+     - -
+     - -
+     - ``rebuild_1_1.rst``
+   * - first clean build with the fixes (abd42e9), top
+     - global route (stopped)
+     - -293.8
+     - -3,799.6
+     - -177.5
+     - 3
+     - -
+     - 80.2% (placed)
+     - ``rebuild_1_1.rst``
+   * - top, AXI slave of release 1.1, routed cluster views first
+     - global route
+     - -28.7
+     - -703.3
+     - -23.2
+     - 0
+     - -
+     - 80.1% (placed)
+     - ``rebuild_1_1.rst``
+   * - top, AXI slave's beat end rewritten
+     - global route
+     - -54.7
+     - -181.9
+     - -8.4
+     - 0
+     - -
+     - 80.2% (placed)
+     - ``rebuild_1_1.rst``
+
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 
 The top's utilization counts the four partitions and the two store SRAMs; its standard cells fill 10.8% of the core that those leave free.

@@ -4,11 +4,15 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Both levels sign off.** One build of the whole design by `make signoff` in a clean clone with an empty build folder, whose flow and configuration are those of commit 0f1026e (the clone started at 5fe6d8d and advanced only over commits that changed no file a finished stage had read), reads SIGNOFF PASS at `pcc_cluster` (28 checks) and at `pcc_top` (29 checks), and every own check passes, flat timing across both levels included. `signoff/pending` is gone: nothing is pending. The figures below come from that build and from the sign-off runs, power loads and own checks made on it (`runs/backend_sixth.rst`); `runs/signoff.csv` holds its figures. The top's sign-off run inside `make signoff` was stopped once its equivalence check had failed on cluster 0's scan inputs, which the new scan order rewires, and the same command was run on the same databases after the configuration was corrected (`runs/backend_sixth.rst`). `signoff run --release` passes at both levels on the same databases, and the build is tagged `v1.1`. Release 1.0 (tag `v1.0`) is the earlier build, on which the top was open.
+**Release 1.1 does not rebuild from its own checkout, and release 1.2 is not built yet.** The figures below are those of release 1.1 (tag `v1.1`, commit 836ed0d), on which both levels read SIGNOFF PASS (`pcc_cluster` 28 checks, `pcc_top` 29) and every own check passed. Its databases were built in steps: the clone advanced between commits (5fe6d8d to 0f1026e), a second `make` placed the top again on the routed cluster's views, and the top's sign-off run was repeated by hand after a configuration change (`runs/backend_sixth.rst`). One `make signoff` at 836ed0d in a fresh clone with an empty build folder does not rebuild it: the cluster comes out the same, but the top is placed on the placed cluster's abstract, and its chain stops in the repair stage with no final database (`runs/rebuild_1_1.rst`).
 
-**RTL.** The RTL was frozen at commit b9a0649. Two changes followed, each with its reason in the design review record (D7, D8): the host credit loop has five credits and a three-entry request queue (commit 253339d), and the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
+The flow of this commit places the top only on the routed cluster's views, repairs in the post-route ECO with changed nets timed on placement estimates and in rounds until extraction meets timing, keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The AXI slave's write-beat end is rewritten so that the target's ready is its only late input. A clean build at commit abd42e9, with an earlier form of that RTL change (two write-data slots), stopped at the top's global route (WNS -293.8 ps, 3 overflowing cells); the form now committed reads -54.7 ps at global route with no write-data register among the failing endpoints, where release 1.1 read -28.7 ps (`runs/rebuild_1_1.rst`). No clean build of this commit has run yet, so release 1.2 is not signed off.
+
+**RTL.** The RTL was frozen at commit b9a0649. Three changes followed, each with its reason in the design review record (D7 to D9): the host credit loop has five credits and a three-entry request queue (commit 253339d), the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle, and the AXI slave's write-beat end is rewritten with the target's ready as its only late input (commit dca7872, D9), the same function with a shorter path. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
 
 ## Targets and results
+
+The measured column is release 1.1's build (commit 0f1026e's flow, `runs/backend_sixth.rst`); no build of this commit has reached sign-off.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -59,11 +63,11 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-cluster`, `make abstract-routed-cluster`, `make final-top` | clock tree, routing, repair, fill and GDS; the cluster's timing views, one corner a session |
-| `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, scan flush, flat timing, and the power ratios from the reports of `make power-runs`) |
+| `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, scan flush, flat timing, and the power ratios from the reports of `make power-runs`), on the latest stage built; `CHECK_STAGE=final`, which `make signoff` sets, reads only the final databases and fails when one is missing |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then `signoff run` at each level (the cluster while the top is built; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the three power loads and the own checks |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) from the final databases into `build/handoff/`, each read back once; `doc/integration.rst` describes them |
 | `make power-loads` | sign-off's `power` and `ir` for the idle, one-cluster and full-load runs at both levels (`make power-runs`, into `POWER_OUT`), then the table of the three loads with the ratios and the drop at 1.25 times full load (`make check-power`) |
-| `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, retried after a stop on a pin without access point; part of `make signoff` |
+| `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, in rounds until the extraction after a round meets setup and hold (at most three), each retried after a stop on a pin without access point; part of `make signoff` |
 | `make proof` | the k-induction proof on the top's host arbiter and the cluster's host interface together: at most three queued requests with five credits, and no credit stall while the queue does not stall (SymbiYosys) |
 
 A full build took about 5 hours of wall time from the first synthesis to the top's sign-off verdict, with the power loads, own checks and hand-off views beside that sign-off run, on a machine shared with a trial run of the top until the top's ECO (cluster to its routed views 1 hour 10 minutes, the top's floorplan and placement again 12 minutes, its tree to GDS 2 hours 38 minutes of which 58 in detailed routing and 76 in extraction and the ECO, the top's sign-off 50 minutes) on 8 threads in the clean clone (`runs/backend_sixth.rst`).
