@@ -11,6 +11,7 @@ write_spef $build/${source}_eco.spef
 # the round's verdict on its own extraction: the SDC counts its port
 # budgets from the register nearest the mean clock arrival, so it is read
 # on the parasitics, which are read again after it (as in eco.tcl)
+set ::clock_tree_built 1
 foreach corner $corners {
   read_spef -corner $corner $build/${source}_eco.spef
 }
