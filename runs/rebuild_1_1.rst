@@ -109,3 +109,35 @@ The top was then built from synthesis to global route three more times on that b
      - reset synchronizer to ``s_axi_wready`` (-54.7 ps), ``prefer_read`` to ``lanes[14]`` (-41.4 ps), ``page[0]`` to the store's write data (-40.4 ps); 8 endpoints in all
 
 With the beat's end rewritten, no write-data register is among the failing endpoints at global route, where release 1.1 read them down to -27.1 ps, and the total negative slack fell from -703.3 to -181.9 ps. The worst path is now the core reset's synchronizer to the ports that the reset gates (``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``cam_out_valid``). The synchronizer's second flop drives every synchronous reset of the top, and the ports' gates sit at the far end of that net's buffer tree; release 1.1 also read this class worst at global route (-28.7 ps) and closed it in the ECO. The rewritten beat's end is committed and the slots are taken out again.
+
+The rewritten AXI slave through the ECO
+---------------------------------------
+
+The third top above was routed on from its global-route database in its own folder (detailed route on 8 threads, 60 minutes, 0 violations), and the ECO rounds (``flow/common/eco_rounds.sh``) ran on it. The first check of that run, on the routed top, printed -776.1 ps because the check read the SDC without marking the tree as built, so that every port budget counted from the clock source; the check now marks it, as the ECO does (commit ``b29f200``), and the ECO's own reading of the same extraction is the figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS / TNS
+     - hold
+     - cells changed, nets routed again
+   * - routed, extracted (ECO's reading)
+     - -46.5 ps
+     - -2.4 ps
+     -
+   * - round 1, by its own count (changed nets on placement estimates)
+     - +6.3 ps
+     - +8.0 ps
+     - 77 cells, 1,633 nets (832 neighbouring cells)
+   * - round 1 routed and extracted
+     - -14.8 / -47.0 ps
+     - +7.4 ps
+     - 0 router violations
+   * - round 2, by its own count
+     - +5.4 ps
+     - +8.1 ps
+     - 26 cells, 740 nets (344 neighbouring cells)
+ROUND2_ROWS
+
+After the first round the estimate and the extraction differed by 21 ps at the worst endpoint, where the ECO of the release 1.1 rebuild, which timed changed nets with no wire, differed by 72 ps. The four endpoints left after round 1 were ``u_axi_slave.prefer_read`` to ``lanes[14]`` (-14.8 ps), ``u_axi_slave.page[2]`` to the clock gate ``_15122_`` (-13.6 ps) and to ``u_param_store.macro_wdata[0][77]`` (-9.6 ps), and the reset synchronizer to ``cam_out_valid`` (-8.9 ps).

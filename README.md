@@ -85,10 +85,19 @@ Closed:
 - the post-route ECO in the chain: slew, setup and hold on extracted parasitics, cells locked, changed nets and their neighbours' routed again, with a committed list of pins whose nets are routed again from the first attempt;
 - power and static drop at the idle, one-cluster and full-load runs at both levels on sign-off's basis (`make power-loads`, `runs/power_loads.rst`);
 - the hand-off views of both levels and their read-back (`make handoff`, `runs/handoff.rst`), and the integration notes (`doc/integration.rst`);
+- the make order: the top's floorplan and placement wait for the routed cluster's views, so one `make signoff` places the top on the views it is routed against; with release 1.1's RTL the top then gives the release build's global route exactly (`runs/rebuild_1_1.rst`);
+- the post-route ECO's parasitics: nets that its repair changes are timed on placement estimates (they had been timed with no wire at all), and it runs in rounds until the extraction after a round meets setup and hold; the top's last repair makes threshold swaps only;
+- under `make signoff` every own check reads the final databases and fails when one is missing;
+- the AXI slave's write-beat end (D9): no write-data register fails at the top's global route (release 1.1 read them down to -27.1 ps);
 - the untimed scan-flop `SI` pins in shift mode traced: 2,571 of 2,644 at the top and 2,320 of 2,361 in the cluster sit behind a clock gate whose test enable the shift SDC holds at 1, through which OpenSTA passes no edge; sign-off's shift runs time them (`make shift-untimed`).
 
-Open (nothing is pending at sign-off; these are weaknesses and unfinished work):
+Open (nothing is pending at release 1.1's sign-off; these are weaknesses and unfinished work):
 
+- release 1.2: no uninterrupted `make signoff` of the current commit in a fresh clone has run, so the release is not built, its `signoff run --release` has not run at either level, and there is no tag `v1.2`; `runs/signoff.csv` and the table above are still release 1.1's;
+- the top's worst class at global route is now the core reset's synchronizer to the ports that the reset gates (`s_axi_wready` at -54.7 ps), whose gates sit at the far end of the reset net's buffer tree; it is left to the ECO, as in release 1.1;
+- the top's timing moves by tens of picoseconds with small changes to its netlist: its tree clocks some clock gates and the chains' head flops up to 230 ps from the registers they feed, and the west channel's horizontal tracks are nearly full (three cells overflowed on one build), so a change in one block can bring up another class (`runs/rebuild_1_1.rst`);
+- the top's port-register skew (61.2 ps against 62.5 ps on release 1.1) is not yet traced to its registers and leaves;
+- the integration notes still mix builds: their clock arrivals and reference registers come from the release 1.0 hand-off and their chain table from release 1.1;
 - the estimated parasitics were compared with extraction (8.5% more wire capacitance extracted at the top on the earlier build) but not corrected; the pre-route repairs keep margins instead, and the long-net step reads the global route's parasitics;
 - the ECO's pin list names one pin, found by the trial on this routed database; a different routed database may stop the router on another pin, which the retry then adds (one more attempt, about 50 minutes at the top);
 - no run of the main bench can reach the cluster's microcode-staging mutant, because no sequence at the top's ports reaches it; the cluster-port bench catches it (`runs/bench_second.rst`);
