@@ -138,6 +138,15 @@ The third top above was routed on from its global-route database in its own fold
      - +5.4 ps
      - +8.1 ps
      - 26 cells, 740 nets (344 neighbouring cells)
-ROUND2_ROWS
+   * - round 2 routed and extracted
+     - -7.5 / -12.1 ps
+     - +8.1 ps
+     - 0 router violations
+   * - round 3, by its own count
+     - +1.2 ps
+     - +8.1 ps
+     - 3 cells, 127 nets (56 neighbouring cells)
 
 After the first round the estimate and the extraction differed by 21 ps at the worst endpoint, where the ECO of the release 1.1 rebuild, which timed changed nets with no wire, differed by 72 ps. The four endpoints left after round 1 were ``u_axi_slave.prefer_read`` to ``lanes[14]`` (-14.8 ps), ``u_axi_slave.page[2]`` to the clock gate ``_15122_`` (-13.6 ps) and to ``u_param_store.macro_wdata[0][77]`` (-9.6 ps), and the reset synchronizer to ``cam_out_valid`` (-8.9 ps).
+
+After round 2 two endpoints were left, both from ``u_axi_slave.page[2]``: the clock gate ``_15122_`` (-7.5 ps) and ``u_param_store.macro_wdata[0][77]`` (-4.6 ps). Round 3 found only three cells to change and reached +1.2 ps by its own count. Its routing, the extraction after it, the repair stage's threshold swaps, the final stage and sign-off had not run when this record was written, so the top of this RTL is not yet judged by sign-off. The rounds converge (-46.5, -14.8, -7.5 ps, with hold positive after each), but each takes 35 to 45 minutes at the top, mostly in detailed routing, and the gap between the estimate and the extraction (21 ps in round 1, 13 ps in round 2) suggests a larger setup margin in the ECO's repair.

@@ -458,6 +458,15 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - -
      - 80.2% (placed)
      - ``rebuild_1_1.rst``
+   * - top, AXI slave's beat end rewritten, ECO rounds
+     - ECO round 2 (extracted)
+     - -7.5
+     - -12.1
+     - +8.1
+     - 0
+     - 0
+     - -
+     - ``rebuild_1_1.rst``
 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 

@@ -6,7 +6,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 **Release 1.1 does not rebuild from its own checkout, and release 1.2 is not built yet.** The figures below are those of release 1.1 (tag `v1.1`, commit 836ed0d), on which both levels read SIGNOFF PASS (`pcc_cluster` 28 checks, `pcc_top` 29) and every own check passed. Its databases were built in steps: the clone advanced between commits (5fe6d8d to 0f1026e), a second `make` placed the top again on the routed cluster's views, and the top's sign-off run was repeated by hand after a configuration change (`runs/backend_sixth.rst`). One `make signoff` at 836ed0d in a fresh clone with an empty build folder does not rebuild it: the cluster comes out the same, but the top is placed on the placed cluster's abstract, and its chain stops in the repair stage with no final database (`runs/rebuild_1_1.rst`).
 
-The flow of this commit places the top only on the routed cluster's views, repairs in the post-route ECO with changed nets timed on placement estimates and in rounds until extraction meets timing, keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The AXI slave's write-beat end is rewritten so that the target's ready is its only late input. A clean build at commit abd42e9, with an earlier form of that RTL change (two write-data slots), stopped at the top's global route (WNS -293.8 ps, 3 overflowing cells); the form now committed reads -54.7 ps at global route with no write-data register among the failing endpoints, where release 1.1 read -28.7 ps (`runs/rebuild_1_1.rst`). No clean build of this commit has run yet, so release 1.2 is not signed off.
+The flow of this commit places the top only on the routed cluster's views, repairs in the post-route ECO with changed nets timed on placement estimates and in rounds until extraction meets timing, keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The AXI slave's write-beat end is rewritten so that the target's ready is its only late input. A clean build at commit abd42e9, with an earlier form of that RTL change (two write-data slots), stopped at the top's global route (WNS -293.8 ps, 3 overflowing cells); the form now committed reads -54.7 ps at global route with no write-data register among the failing endpoints, where release 1.1 read -28.7 ps (`runs/rebuild_1_1.rst`). Built on from there in a folder of its own, that top routed clean and the ECO rounds read -46.5, -14.8 and -7.5 ps on the extraction before each round, with hold positive after the first; the third round, the repair stage and sign-off had not finished when this was written. No clean build of this commit has run yet, so release 1.2 is not signed off.
 
 **RTL.** The RTL was frozen at commit b9a0649. Three changes followed, each with its reason in the design review record (D7 to D9): the host credit loop has five credits and a three-entry request queue (commit 253339d), the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle, and the AXI slave's write-beat end is rewritten with the target's ready as its only late input (commit dca7872, D9), the same function with a shorter path. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
 
