@@ -98,3 +98,10 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/repair_swaps.txt flow/
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds
 	$(call stream_gds,pcc_top,$(TOP_BUILD)/final.def,$(TOP_LEFS),$(CELL_GDS) $(CLUSTER_BUILD)/final.gds,$@)
+
+# a report, not a check: the top's port registers of clk against their mean
+# clock arrival, with their leaves and clock paths, on the final database
+.PHONY: port-skew
+port-skew:
+	$(call run_stage,$(OPENROAD) flow/pcc_top/port_skew.tcl,$(TOP_BUILD)/port_skew.log)
+	@grep "FLW-0097" $(TOP_BUILD)/port_skew.log

@@ -46,11 +46,21 @@ set retapped 0
 dict for {leaf_name members} $late {
   set leaf [$block findInst $leaf_name]
   set leaf_delay [expr {[pin_arrival $leaf Y] - [pin_arrival $leaf A]}]
-  set wire 0.0
+
+  # the registers are timed again here: a clock gate moved earlier for
+  # another of its leaves has moved these too, and their first arrivals
+  # would move it once more
+  set average 0.0
   foreach item $members {
-    set wire [expr {$wire + [lindex $item 1] - [pin_arrival $leaf Y]}]
+    set average [expr {$average + [pin_arrival [lindex $item 0] CLK]}]
   }
-  set wire [expr {$wire / [llength $members]}]
+  set average [expr {$average / [llength $members]}]
+  if {$average - $mean < 35} {
+    utl::info FLW 85 [format "clock: %d port registers of %s now %.0f ps from the mean" \
+      [llength $members] $leaf_name [expr {$average - $mean}]]
+    continue
+  }
+  set wire [expr {$average - [pin_arrival $leaf Y]}]
 
   # candidate taps: the nets above the leaf up to the first clock gate
   set best_net NULL
@@ -108,6 +118,7 @@ dict for {leaf_name members} $late {
       $clock_input connect $best_net
       utl::info FLW 83 [format "clock: gate %s of %d late port registers fed from %s, %.0f ps earlier" \
         [$gate getName] [llength $members] [$best_net getName] $best_gain]
+      estimate_parasitics -placement
       incr retapped
       continue
     }
@@ -141,6 +152,7 @@ dict for {leaf_name members} $late {
   }
   utl::info FLW 81 [format "clock: %d port registers of %s on %s, fed from %s (%.0f ps from the mean)" \
     [llength $members] $leaf_name $name [$best_net getName] $best_error]
+  estimate_parasitics -placement
   incr retapped
 }
 global_connect
