@@ -60,9 +60,13 @@ source flow/common/clock_leaves.tcl
 # the nearest leaf of the same level in the same tree, when that one stands
 # right beside it. the tree builder's clusters mix a few remote registers
 # with local ones, and the wire to the far side then reached 140 ps of slew
-# and 100 ps of lateness.
+# and 100 ps of lateness. a leaf right under a gate's first buffer only
+# trades sinks with that buffer's other leaves, so that no register changes
+# gate: one such leaf had two of its six registers across the store SRAMs
+# and reached 66 ps of slew at TT.
+set all_leaves [clock_leaf_buffers $block 0]
 set rehomed 0
-foreach entry $leaves {
+foreach entry $all_leaves {
   lassign $entry inst parent grandparent
   set net [[$inst findITerm Y] getNet]
   foreach iterm [$net getITerms] {
@@ -73,9 +77,10 @@ foreach entry $leaves {
     if {$distance < 25} continue
     set best NULL
     set best_distance [expr {$distance / 3.0}]
-    foreach other $leaves {
+    foreach other $all_leaves {
       lassign $other other_inst other_parent other_grandparent
       if {$other_inst eq $inst || $other_grandparent ne $grandparent} continue
+      if {$grandparent eq "NULL" && $other_parent ne $parent} continue
       set other_distance [clock_distance $other_inst $sink]
       if {$other_distance < min($best_distance, 20)} {
         set best $other_inst
