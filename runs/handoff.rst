@@ -199,3 +199,42 @@ The hand-off SDC now agrees with sign-off at the top (+6.8 ps at SS, +2.7 ps at 
    shift-untimed pcc_top: 2644 SI pins and 1717 other endpoints without a check; SI by clock source: deep 54 icg 2571 port 19
 
 Behind a gate (``icg``) the flops are left untimed by OpenSTA, which passes no rising edge through an ICG whose ``SE`` the ``shift`` SDC holds at 1; sign-off's ``shift`` runs time them. ``deep`` means a clock path of more than 20 cells that was not followed to its end, ``port`` an ungated clock; those 73 and 41 pins are not traced further. The chain lengths and clock arrivals of this build's views were not traced again; the tables of ``doc/integration.rst`` hold the release 1.0 build's.
+
+Build of 36de8eb
+----------------
+
+``make handoff`` ran in the clean clone of the build of commit ``36de8eb`` (``release_1_2.rst``) once its top had its final database and GDS, beside the top's sign-off run. ``make -n`` listed no flow stage beforehand. All six read-backs pass, and the hand-off SDC reads the same setup and hold at the top as sign-off (+9.1 ps at SS, +9.9 ps at FF):
+
+.. code-block:: text
+
+   HANDOFF PASS pcc_cluster gds
+   sdc pcc_cluster.func.sdc: 0 unconstrained endpoints
+   sta pcc_cluster func slow: setup 10.3 ps, hold 39.1 ps
+   sta pcc_cluster func fast: setup 229.2 ps, hold 10.3 ps
+   sta pcc_cluster func typical: setup 157.3 ps, hold 21.2 ps
+   HANDOFF PASS pcc_cluster logic
+   sdc pcc_cluster.shift.sdc: 4159 unconstrained endpoints
+   sta pcc_cluster shift slow: setup 3495.2 ps, hold 62.1 ps
+   sta pcc_cluster shift fast: setup 3723.0 ps, hold 21.2 ps
+   sta pcc_cluster shift typical: setup 3643.8 ps, hold 37.1 ps
+   HANDOFF PASS pcc_cluster physical
+   HANDOFF PASS pcc_top gds
+   sdc pcc_top.func.sdc: 0 unconstrained endpoints
+   sta pcc_top func slow: setup 9.1 ps, hold 23.8 ps
+   sta pcc_top func fast: setup 228.9 ps, hold 9.9 ps
+   sta pcc_top func typical: setup 159.1 ps, hold 19.0 ps
+   HANDOFF PASS pcc_top logic
+   sdc pcc_top.shift.sdc: 4361 unconstrained endpoints
+   sta pcc_top shift slow: setup 1068.4 ps, hold 68.6 ps
+   sta pcc_top shift fast: setup 1163.1 ps, hold 25.0 ps
+   sta pcc_top shift typical: setup 1130.8 ps, hold 41.9 ps
+   HANDOFF PASS pcc_top physical
+
+The ``clk`` budgets count from ``u_param_store.g_bank[1].u_dec.stored_data[27]`` and the ``pclk`` budgets from ``u_apb_regs.hold_wdata[9]``. The top's ``clk`` insertion delay from the pin, rising edge, runs from 236.9 to 802.5 ps at SS, 180.8 to 578.4 ps at TT and 147.2 to 448.7 ps at FF, the earliest sinks being the clusters' clock pins. ``make shift-untimed`` on the same databases:
+
+.. code-block:: text
+
+   shift-untimed pcc_cluster: 2361 SI pins and 1798 other endpoints without a check; SI by clock source: port 41 icg 2320
+   shift-untimed pcc_top: 2645 SI pins and 1716 other endpoints without a check; SI by clock source: deep 50 icg 2581 port 14
+
+The top of this build failed sign-off on clock-pin slew, so these views are not a release, and ``doc/integration.rst`` still describes the views of release 1.1 with figures of the release 1.0 hand-off.

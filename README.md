@@ -4,15 +4,15 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Release 1.1 does not rebuild from its own checkout, and release 1.2 is not built yet.** The figures below are those of release 1.1 (tag `v1.1`, commit 836ed0d), on which both levels read SIGNOFF PASS (`pcc_cluster` 28 checks, `pcc_top` 29) and every own check passed. Its databases were built in steps: the clone advanced between commits (5fe6d8d to 0f1026e), a second `make` placed the top again on the routed cluster's views, and the top's sign-off run was repeated by hand after a configuration change (`runs/backend_sixth.rst`). One `make signoff` at 836ed0d in a fresh clone with an empty build folder does not rebuild it: the cluster comes out the same, but the top is placed on the placed cluster's abstract, and its chain stops in the repair stage with no final database (`runs/rebuild_1_1.rst`).
+**Release 1.2 is not built.** One uninterrupted `make signoff` at commit 36de8eb in a fresh clone, with an empty build folder and HOME, rebuilt both levels to GDS by itself in 4 h 32 min and ended after 5 h 3 min with status 2. The cluster read SIGNOFF PASS (27 checks) and `signoff run --release` passed on it (29 checks). The top read SIGNOFF FAIL: 27 checks passed, with setup +9.1 ps at SS and hold +9.9 ps at FF, but `clocks` failed on two clock pins, 66.1 ps of slew at TT against 60 ps. Every own check passed on the final databases, flat timing included (+9.1 ps, +7.6 ps). The cause is a tree step that did not move two registers of a gated tree to the leaf beside them; commit 0e0b94a fixes it, checked at the tree stage only (`runs/release_1_2.rst`). The figures below are those of release 1.1 (tag `v1.1`, commit 836ed0d), on which both levels read SIGNOFF PASS (`pcc_cluster` 28 checks, `pcc_top` 29) and every own check passed. Its databases were built in steps, and one `make signoff` at 836ed0d in a fresh clone does not rebuild them (`runs/rebuild_1_1.rst`).
 
-The flow of this commit places the top only on the routed cluster's views, repairs in the post-route ECO with changed nets timed on placement estimates and in rounds until extraction meets timing, keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The AXI slave's write-beat end is rewritten so that the target's ready is its only late input. A clean build at commit abd42e9, with an earlier form of that RTL change (two write-data slots), stopped at the top's global route (WNS -293.8 ps, 3 overflowing cells); the form now committed reads -54.7 ps at global route with no write-data register among the failing endpoints, where release 1.1 read -28.7 ps (`runs/rebuild_1_1.rst`). Built on from there in a folder of its own, that top routed clean and the ECO rounds read -46.5, -14.8 and -7.5 ps on the extraction before each round, with hold positive after the first; the third round, the repair stage and sign-off had not finished when this was written. No clean build of this commit has run yet, so release 1.2 is not signed off.
+The flow of this commit places the top only on the routed cluster's views, repairs in the post-route ECO in rounds until extraction meets timing (at most three), keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The top's tree moves a clock gate earlier once at most for its late port registers (a gate had been moved once for each late leaf, which put the AXI write-address registers 206 ps before the port registers' mean), and a leaf under a gate's first buffer can hand a far register to a sibling leaf. On the build of 36de8eb the top's port registers stood within +29.6 / -22.2 ps of their mean at SS, and its setup and hold after the ECO rounds read +9.1 ps and +9.9 ps on extraction.
 
 **RTL.** The RTL was frozen at commit b9a0649. Three changes followed, each with its reason in the design review record (D7 to D9): the host credit loop has five credits and a three-entry request queue (commit 253339d), the AXI slave holds a second write beat (commit 91f0d3b), so that a write stream into a cluster that is not stalling moves one host access a cycle, and the AXI slave's write-beat end is rewritten with the target's ready as its only late input (commit dca7872, D9), the same function with a shorter path. The outline is fixed at the figures of the freeze, which the specification's limits now hold: partition 133.056 x 117.72 um, die 362.016 x 248.94 um (1.45:1).
 
 ## Targets and results
 
-The measured column is release 1.1's build (commit 0f1026e's flow, `runs/backend_sixth.rst`); no build of this commit has reached sign-off.
+The measured column is release 1.1's build (commit 0f1026e's flow, `runs/backend_sixth.rst`). The build of 36de8eb reached sign-off at both levels, and its top failed it (`runs/release_1_2.rst`); no build of this commit has run past the tree stage.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -70,7 +70,7 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, in rounds until the extraction after a round meets setup and hold (at most three), each retried after a stop on a pin without access point; part of `make signoff` |
 | `make proof` | the k-induction proof on the top's host arbiter and the cluster's host interface together: at most three queued requests with five credits, and no credit stall while the queue does not stall (SymbiYosys) |
 
-A full build took about 5 hours of wall time from the first synthesis to the top's sign-off verdict, with the power loads, own checks and hand-off views beside that sign-off run, on a machine shared with a trial run of the top until the top's ECO (cluster to its routed views 1 hour 10 minutes, the top's floorplan and placement again 12 minutes, its tree to GDS 2 hours 38 minutes of which 58 in detailed routing and 76 in extraction and the ECO, the top's sign-off 50 minutes) on 8 threads in the clean clone (`runs/backend_sixth.rst`).
+The clean build of 36de8eb took 4 hours 32 minutes from the first synthesis to the top's GDS on 8 threads (cluster to its routed views and GDS 43 minutes, the top's floorplan to global route 13 minutes, detailed routing 53 minutes, extraction and three ECO rounds 2 hours 41 minutes, repair, final stage and GDS 2 minutes), and the top's sign-off 17 minutes more (`runs/release_1_2.rst`).
 
 ## Closed and open
 
@@ -88,15 +88,20 @@ Closed:
 - the make order: the top's floorplan and placement wait for the routed cluster's views, so one `make signoff` places the top on the views it is routed against; with release 1.1's RTL the top then gives the release build's global route exactly (`runs/rebuild_1_1.rst`);
 - the post-route ECO's parasitics: nets that its repair changes are timed on placement estimates (they had been timed with no wire at all), and it runs in rounds until the extraction after a round meets setup and hold; the top's last repair makes threshold swaps only;
 - under `make signoff` every own check reads the final databases and fails when one is missing;
-- the AXI slave's write-beat end (D9): no write-data register fails at the top's global route (release 1.1 read them down to -27.1 ps);
+- the AXI slave's write-beat end (D9): the path from `burst_write` to the write-data registers (-135.0 ps at global route on the rebuild of release 1.1) is no longer among the worst; the write-data registers still end the worst paths from the target select (-32.4 ps at global route and -56.2 ps routed on the build of 36de8eb), which the ECO rounds close;
+- the top's port-register skew traced (`runs/release_1_2.rst`, `make port-skew`): on release 1.1 the early side came from clock gates moved earlier once for each late leaf (AXI response registers, -36.5 ps routed) and the late side from leaves added for ungated port registers (+46.9 ps); gates now move once, and the build of 36de8eb read +29.6 / -22.2 ps at SS;
+- the cluster of the build of 36de8eb: SIGNOFF PASS under `make signoff` (27 checks) and with `--release` (29 checks, `record` 21 of 21), with the same figures as release 1.1;
 - the untimed scan-flop `SI` pins in shift mode traced: 2,571 of 2,644 at the top and 2,320 of 2,361 in the cluster sit behind a clock gate whose test enable the shift SDC holds at 1, through which OpenSTA passes no edge; sign-off's shift runs time them (`make shift-untimed`).
 
 Open (nothing is pending at release 1.1's sign-off; these are weaknesses and unfinished work):
 
-- release 1.2: no uninterrupted `make signoff` of the current commit in a fresh clone has run, so the release is not built, its `signoff run --release` has not run at either level, and there is no tag `v1.2`; `runs/signoff.csv` and the table above are still release 1.1's;
-- the top's worst class at global route is now the core reset's synchronizer to the ports that the reset gates (`s_axi_wready` at -54.7 ps), whose gates sit at the far end of the reset net's buffer tree; it is left to the ECO, as in release 1.1;
+- release 1.2: the clean build of 36de8eb stopped short of it at the top's clock-pin slew (two pins at 66.1 ps against 60 ps at TT); the fix (0e0b94a) has not been built past the tree stage, so there is no top sign-off, no top `--release` run and no tag `v1.2`, and `runs/signoff.csv`, the table above and the integration notes are still release 1.1's;
+- the top's worst class at global route is the core reset's synchronizer to the ports that the reset gates (`s_axi_rvalid` at -61.0 ps on the build of 36de8eb), whose gates sit at the far end of the reset net's buffer tree; it is left to the ECO, as in release 1.1;
 - the top's timing moves by tens of picoseconds with small changes to its netlist: its tree clocks some clock gates and the chains' head flops up to 230 ps from the registers they feed, and the west channel's horizontal tracks are nearly full (three cells overflowed on one build), so a change in one block can bring up another class (`runs/rebuild_1_1.rst`);
-- the top's port-register skew (61.2 ps against 62.5 ps on release 1.1) is not yet traced to its registers and leaves;
+- the leaves that the tree step adds for late ungated port registers land about 40 ps later than it estimates (it leaves out the wire from the tap to the new buffer), and they set the late side of the port-register spread (+29.6 ps at SS on the build of 36de8eb);
+- the ECO's estimate of the nets it changes stays 20 to 30 ps optimistic on the write-data paths, so the top took all three rounds; the list of pins without access point starts afresh in each round and gains one pin an attempt, which cost the build of 36de8eb about 26 minutes and a full reroute in its last round;
+- the repair and final stages read the SDC before the SPEF and so take the port budgets' reference register on estimates: on the build of 36de8eb they read -10.7 ps where the ECO rounds' extraction read +9.1 ps on the same database;
+- the write-data path from the AXI slave's target select loses 222 ps to the top's tree (launch behind ten delay buffers, capture early behind another gate); the top's global route reads -61.0 ps against an aim of about -25 ps, and the ECO closes the rest;
 - the integration notes still mix builds: their clock arrivals and reference registers come from the release 1.0 hand-off and their chain table from release 1.1;
 - the estimated parasitics were compared with extraction (8.5% more wire capacitance extracted at the top on the earlier build) but not corrected; the pre-route repairs keep margins instead, and the long-net step reads the global route's parasitics;
 - the ECO's pin list names one pin, found by the trial on this routed database; a different routed database may stop the router on another pin, which the retry then adds (one more attempt, about 50 minutes at the top);
