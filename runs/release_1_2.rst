@@ -306,5 +306,6 @@ Not done
 - The clock-slew fix (``0e0b94a``) was run to global route only, on the same placement: -58.0 ps, TNS -1,230.9 ps, hold +2.9 ps, no overflow, against -61.0, -1,207.4 and -4.0 ps in this build.
 - The late side of the port-register spread is still set by the leaves that the tree step adds, and the flow's estimate for them is about 40 ps short.
 - The ECO's pin list is started afresh in each round and gains one pin an attempt.
+- The four clock gates that the tree step moved earlier (``_15144_``, ``_15145_``, ``_15168_``, ``_15171_``), now fed from the net of delay buffer ``delaybuf_28_clk``, read 64.8 to 66.7 ps of slew at their clock pins at TT on the final database (read in a session of its own on the final SPEF). Sign-off's clock-pin slew counts the registers' pins (2 of 2,750 over) and did not fail on the gates, but their registers' edges come from a slow input.
 
 The top's layout after the final stage is ``doc/images/pcc_top_final_36de8eb.png``.

@@ -99,6 +99,7 @@ Open (nothing is pending at release 1.1's sign-off; these are weaknesses and unf
 - the top's worst class at global route is the core reset's synchronizer to the ports that the reset gates (`s_axi_rvalid` at -61.0 ps on the build of 36de8eb), whose gates sit at the far end of the reset net's buffer tree; it is left to the ECO, as in release 1.1;
 - the top's timing moves by tens of picoseconds with small changes to its netlist: its tree clocks some clock gates and the chains' head flops up to 230 ps from the registers they feed, and the west channel's horizontal tracks are nearly full (three cells overflowed on one build), so a change in one block can bring up another class (`runs/rebuild_1_1.rst`);
 - the leaves that the tree step adds for late ungated port registers land about 40 ps later than it estimates (it leaves out the wire from the tap to the new buffer), and they set the late side of the port-register spread (+29.6 ps at SS on the build of 36de8eb);
+- the four clock gates that the tree step moves earlier take their clock from a delay buffer's net, and their clock pins read 64.8 to 66.7 ps of slew at TT on the build of 36de8eb; sign-off's clock-pin slew counts only the registers' pins;
 - the ECO's estimate of the nets it changes stays 20 to 30 ps optimistic on the write-data paths, so the top took all three rounds; the list of pins without access point starts afresh in each round and gains one pin an attempt, which cost the build of 36de8eb about 26 minutes and a full reroute in its last round;
 - the repair and final stages read the SDC before the SPEF and so take the port budgets' reference register on estimates: on the build of 36de8eb they read -10.7 ps where the ECO rounds' extraction read +9.1 ps on the same database;
 - the write-data path from the AXI slave's target select loses 222 ps to the top's tree (launch behind ten delay buffers, capture early behind another gate); the top's global route reads -61.0 ps against an aim of about -25 ps, and the ECO closes the rest;
