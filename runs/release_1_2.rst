@@ -303,7 +303,7 @@ Not done
 --------
 
 - The top is not signed off, so there is no top release run, no tag ``v1.2``, and ``runs/signoff.csv``, the README's table and the integration notes stay those of release 1.1. The clone's ``runs/signoff.csv`` holds this build's figures but is not committed.
-- The clock-slew fix (``0e0b94a``) was run to global route only, on the same placement: -58.0 ps, TNS -1,230.9 ps, hold +2.9 ps, no overflow, against -61.0, -1,207.4 and -4.0 ps in this build.
+- The clock-slew fix (``0e0b94a``) was run through detailed routing only, on the same placement and 8 threads, in a folder of its own. Global route: -58.0 ps, TNS -1,230.9 ps, hold +2.9 ps, no overflow, against -61.0, -1,207.4 and -4.0 ps in this build. Detailed route, extracted: -55.5 ps, TNS -2,736.1 ps, hold -1.3 ps, against -56.2, -2,435.3 and -15.7 ps. Read in a session of its own at TT, no register's clock pin is over 60 ps there (this build's routed database had the two fan-out registers at 67.5 ps), while the four moved clock gates read 76.1 to 77.6 ps (65.0 to 66.8 ps in this build). Its ECO, sign-off and own checks have not run.
 - The late side of the port-register spread is still set by the leaves that the tree step adds, and the flow's estimate for them is about 40 ps short.
 - The ECO's pin list is started afresh in each round and gains one pin an attempt.
 - The four clock gates that the tree step moved earlier (``_15144_``, ``_15145_``, ``_15168_``, ``_15171_``), now fed from the net of delay buffer ``delaybuf_28_clk``, read 64.8 to 66.7 ps of slew at their clock pins at TT on the final database (read in a session of its own on the final SPEF). Sign-off's clock-pin slew counts the registers' pins (2 of 2,750 over) and did not fail on the gates, but their registers' edges come from a slow input.

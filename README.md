@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Release 1.2 is not built.** One uninterrupted `make signoff` at commit 36de8eb in a fresh clone, with an empty build folder and HOME, rebuilt both levels to GDS by itself in 4 h 32 min and ended after 5 h 3 min with status 2. The cluster read SIGNOFF PASS (27 checks) and `signoff run --release` passed on it (29 checks). The top read SIGNOFF FAIL: 27 checks passed, with setup +9.1 ps at SS and hold +9.9 ps at FF, but `clocks` failed on two clock pins, 66.1 ps of slew at TT against 60 ps. Every own check passed on the final databases, flat timing included (+9.1 ps, +7.6 ps). The cause is a tree step that did not move two registers of a gated tree to the leaf beside them; commit 0e0b94a fixes it, checked at the tree stage only (`runs/release_1_2.rst`). The figures below are those of release 1.1 (tag `v1.1`, commit 836ed0d), on which both levels read SIGNOFF PASS (`pcc_cluster` 28 checks, `pcc_top` 29) and every own check passed. Its databases were built in steps, and one `make signoff` at 836ed0d in a fresh clone does not rebuild them (`runs/rebuild_1_1.rst`).
+**Release 1.2 is not built.** One uninterrupted `make signoff` at commit 36de8eb in a fresh clone, with an empty build folder and HOME, rebuilt both levels to GDS by itself in 4 h 32 min and ended after 5 h 3 min with status 2. The cluster read SIGNOFF PASS (27 checks) and `signoff run --release` passed on it (29 checks). The top read SIGNOFF FAIL: 27 checks passed, with setup +9.1 ps at SS and hold +9.9 ps at FF, but `clocks` failed on two clock pins, 66.1 ps of slew at TT against 60 ps. Every own check passed on the final databases, flat timing included (+9.1 ps, +7.6 ps). The cause is a tree step that did not move two registers of a gated tree to the leaf beside them; commit 0e0b94a fixes it, checked through detailed routing only, where no register's clock pin is over 60 ps (`runs/release_1_2.rst`). The figures below are those of release 1.1 (tag `v1.1`, commit 836ed0d), on which both levels read SIGNOFF PASS (`pcc_cluster` 28 checks, `pcc_top` 29) and every own check passed. Its databases were built in steps, and one `make signoff` at 836ed0d in a fresh clone does not rebuild them (`runs/rebuild_1_1.rst`).
 
 The flow of this commit places the top only on the routed cluster's views, repairs in the post-route ECO in rounds until extraction meets timing (at most three), keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The top's tree moves a clock gate earlier once at most for its late port registers (a gate had been moved once for each late leaf, which put the AXI write-address registers 206 ps before the port registers' mean), and a leaf under a gate's first buffer can hand a far register to a sibling leaf. On the build of 36de8eb the top's port registers stood within +29.6 / -22.2 ps of their mean at SS, and its setup and hold after the ECO rounds read +9.1 ps and +9.9 ps on extraction.
 
@@ -12,7 +12,7 @@ The flow of this commit places the top only on the routed cluster's views, repai
 
 ## Targets and results
 
-The measured column is release 1.1's build (commit 0f1026e's flow, `runs/backend_sixth.rst`). The build of 36de8eb reached sign-off at both levels, and its top failed it (`runs/release_1_2.rst`); no build of this commit has run past the tree stage.
+The measured column is release 1.1's build (commit 0f1026e's flow, `runs/backend_sixth.rst`). The build of 36de8eb reached sign-off at both levels, and its top failed it (`runs/release_1_2.rst`); no build of this commit has run past detailed routing.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -95,11 +95,11 @@ Closed:
 
 Open (nothing is pending at release 1.1's sign-off; these are weaknesses and unfinished work):
 
-- release 1.2: the clean build of 36de8eb stopped short of it at the top's clock-pin slew (two pins at 66.1 ps against 60 ps at TT); the fix (0e0b94a) has not been built past the tree stage, so there is no top sign-off, no top `--release` run and no tag `v1.2`, and `runs/signoff.csv`, the table above and the integration notes are still release 1.1's;
+- release 1.2: the clean build of 36de8eb stopped short of it at the top's clock-pin slew (two pins at 66.1 ps against 60 ps at TT); the fix (0e0b94a) has not been built past detailed routing, so there is no top sign-off, no top `--release` run and no tag `v1.2`, and `runs/signoff.csv`, the table above and the integration notes are still release 1.1's;
 - the top's worst class at global route is the core reset's synchronizer to the ports that the reset gates (`s_axi_rvalid` at -61.0 ps on the build of 36de8eb), whose gates sit at the far end of the reset net's buffer tree; it is left to the ECO, as in release 1.1;
 - the top's timing moves by tens of picoseconds with small changes to its netlist: its tree clocks some clock gates and the chains' head flops up to 230 ps from the registers they feed, and the west channel's horizontal tracks are nearly full (three cells overflowed on one build), so a change in one block can bring up another class (`runs/rebuild_1_1.rst`);
 - the leaves that the tree step adds for late ungated port registers land about 40 ps later than it estimates (it leaves out the wire from the tap to the new buffer), and they set the late side of the port-register spread (+29.6 ps at SS on the build of 36de8eb);
-- the four clock gates that the tree step moves earlier take their clock from a delay buffer's net, and their clock pins read 64.8 to 66.7 ps of slew at TT on the build of 36de8eb; sign-off's clock-pin slew counts only the registers' pins;
+- the four clock gates that the tree step moves earlier take their clock from a delay buffer's net, and their clock pins read 64.8 to 66.7 ps of slew at TT on the build of 36de8eb and 76.1 to 77.6 ps after detailed routing with the fix of 0e0b94a; sign-off's clock-pin slew counts only the registers' pins;
 - the ECO's estimate of the nets it changes stays 20 to 30 ps optimistic on the write-data paths, so the top took all three rounds; the list of pins without access point starts afresh in each round and gains one pin an attempt, which cost the build of 36de8eb about 26 minutes and a full reroute in its last round;
 - the repair and final stages read the SDC before the SPEF and so take the port budgets' reference register on estimates: on the build of 36de8eb they read -10.7 ps where the ECO rounds' extraction read +9.1 ps on the same database;
 - the write-data path from the AXI slave's target select loses 222 ps to the top's tree (launch behind ten delay buffers, capture early behind another gate); the top's global route reads -61.0 ps against an aim of about -25 ps, and the ECO closes the rest;
