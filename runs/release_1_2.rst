@@ -199,7 +199,7 @@ Sign-off of the top failed ``clocks`` on two pins::
 
 Leaf ``clkbuf_3_4_0__08075_`` of a fan-out buffer's gated tree drives four registers beside it at x = 161 um and ``u_fanout.buffer[5][33]`` and ``[34]`` 47 um east, across the store SRAMs. The tree step moved the leaf to the centre of its sinks (x = 184.6 um), which lies over the SRAMs, and detailed placement put it back at x = 162.4 um. The step that hands a far register to a nearer leaf of the same tree skipped every leaf right under a gate's first buffer, because it matched trees by the leaf's grandparent, which is the gate and not a tree buffer. A sibling leaf of the same buffer, ``clkbuf_3_5_0__08075_``, stood 4 um from both registers. The pins read 67.5 ps after detailed routing and 71.8 ps after ECO round 2, so the fault came from the tree and no later stage repairs clock nets.
 
-Commit ``0e0b94a`` lets such leaves trade registers with the other leaves of their own first buffer, so that no register changes gate. The tree stage on the same placement then moved 38 registers (14 before), and the leaves that kept a register more than 30 um away fell from nine (eight of them ``clkbuf_3_4_0`` leaves of gated trees, 49 to 53 um) to one (``clkbuf_leaf_5_clk`` to gate ``_15118_``, 49.8 um, unchanged). Setup at the tree read -18.5 ps (-18.2 before), hold +10.0 ps, and the port registers' spread +39.1 / -20.9 ps as before. This was checked at the tree stage only. No build has routed it, so release 1.2 needs another clean build at that commit or later.
+Commit ``0e0b94a`` lets such leaves trade registers with the other leaves of their own first buffer, so that no register changes gate. The tree stage on the same placement then moved 38 registers (14 before), and the leaves that kept a register more than 30 um away fell from nine (eight of them ``clkbuf_3_4_0`` leaves of gated trees, 49 to 53 um) to one (``clkbuf_leaf_5_clk`` to gate ``_15118_``, 49.8 um, unchanged). Setup at the tree read -18.5 ps (-18.2 before), hold +10.0 ps, and the port registers' spread +39.1 / -20.9 ps as before. It was then taken through detailed routing in a folder of its own (under Not done below). No clean build has made it, so release 1.2 needs another clean build at that commit or later.
 
 Sign-off
 --------
