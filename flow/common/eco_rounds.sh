@@ -6,11 +6,23 @@
 script=$1
 extract=$2
 build=$3
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-4}
 source=route
 round=1
 summary=$build/eco_rounds.txt
 : > "$summary"
+# pins without access point whose nets each round routes again: those that
+# an earlier run of the same ECO on the same routed database stopped on,
+# committed beside the script, then those that this run's attempts stop on
+# (eco_attempts.sh); the list is started once and kept over the rounds
+pins=$build/eco_access_pins.txt
+seed=$(dirname "$script")/eco_access_pins.txt
+rm -f "$pins"
+if [ -f "$seed" ]; then
+  cp "$seed" "$pins"
+else
+  : > "$pins"
+fi
 while :; do
   log=$build/${source}_extract.log
   echo "$extract ($source) -> $log"

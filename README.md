@@ -100,7 +100,7 @@ Open (nothing is pending at release 1.1's sign-off; these are weaknesses and unf
 - the top's timing moves by tens of picoseconds with small changes to its netlist: its tree clocks some clock gates and the chains' head flops up to 230 ps from the registers they feed, and the west channel's horizontal tracks are nearly full (three cells overflowed on one build), so a change in one block can bring up another class (`runs/rebuild_1_1.rst`);
 - the leaves that the tree step adds for late ungated port registers land about 40 ps later than it estimates (it leaves out the wire from the tap to the new buffer), and they set the late side of the port-register spread (+29.6 ps at SS on the build of 36de8eb);
 - the four clock gates that the tree step moves earlier take their clock from a delay buffer's net, and their clock pins read 64.8 to 66.7 ps of slew at TT on the build of 36de8eb and 76.1 to 77.6 ps after detailed routing with the fix of 0e0b94a; sign-off's clock-pin slew counts only the registers' pins;
-- the ECO's estimate of the nets it changes stays 20 to 30 ps optimistic on the write-data paths, so the top took all three rounds; the list of pins without access point starts afresh in each round and gains one pin an attempt, which cost the build of 36de8eb about 26 minutes and a full reroute in its last round;
+- the ECO's estimate of the nets it changes stays 20 to 30 ps optimistic on the write-data paths, so the top took all three rounds on the build of 36de8eb; there the list of pins without access point started afresh in each round and gained one pin an attempt, which cost about 26 minutes and a full reroute in the last round (since the commit after 37b227d the list is kept over the rounds, takes every such pin in a log, and the rounds may run to four);
 - the repair and final stages read the SDC before the SPEF and so take the port budgets' reference register on estimates: on the build of 36de8eb they read -10.7 ps where the ECO rounds' extraction read +9.1 ps on the same database;
 - the write-data path from the AXI slave's target select loses 222 ps to the top's tree (launch behind ten delay buffers, capture early behind another gate); the top's global route reads -61.0 ps against an aim of about -25 ps, and the ECO closes the rest;
 - the integration notes still mix builds: their clock arrivals and reference registers come from the release 1.0 hand-off and their chain table from release 1.1;
