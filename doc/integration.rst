@@ -3,7 +3,7 @@ Flageolet-PCC integration notes
 
 Flageolet-PCC is delivered to the chip as one hard block, ``pcc_top``, placed once. The block already contains its four clusters (``pcc_cluster``, placed as ``u_cluster0`` to ``u_cluster3``) and its two parameter-store SRAMs, so the chip sees a single abstract, a single timing model per corner and a single layout. The cluster views are delivered beside the top's for the top's own netlist and for checks that descend into the block. The ports, registers and protocols are given in the interface document and the clocking and reset rules in the specification. This document gives what the chip needs to place, power, route, clock, constrain and test the block.
 
-Figures marked "hand-off" come from ``make handoff`` on the final databases of the clean build of commit d3c0efc, whose top passed through the post-route ECO stage (``runs/handoff.rst``). Sign-off figures come from ``signoff run`` on the same build, and flow figures from the final stage of that build.
+Every figure in this document comes from the release build of commit b695225, release 1.2 (``runs/release_1_2.rst``), one ``make signoff`` in a clean clone: figures marked "hand-off" from ``make handoff`` on its final databases (``runs/handoff.rst``), sign-off figures from ``signoff run`` on it, and flow figures from its final stage and the project's own checks. The one exception is named under Scan.
 
 Outline and pins
 ----------------
@@ -22,17 +22,17 @@ The block is a rectangle of 362.016 x 248.940 um (1.45:1, class ``BLOCK``), with
    * - ``s_axi_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``irq``, ``scan_*``, ``test_mode``
      - west
      - M4
-     - y = 94.52 to 154.43 um
+     - y = 94.51 to 154.44 um
      - 476
    * - ``cam_in_data[263:0]``, ``cam_in_valid``
      - north
      - M5 (152), M7 (113)
-     - x = 149.92 to 164.41 um
+     - x = 149.90 to 164.42 um
      - 265
    * - ``cam_out_data[263:0]``, ``cam_out_valid``
      - south
      - M5 (200), M7 (65)
-     - x = 149.92 to 169.02 um
+     - x = 149.90 to 169.03 um
      - 265
    * - ``VDD``, ``VSS``
      - over the block
@@ -66,7 +66,7 @@ The IR check assumed bumps on a 50 um grid centred on the die (181.008, 124.470 
      - about 1.3% (specification limit 3% at 1.25 times the workload power)
      - sum of the two
    * - power at full load, TT
-     - 118.6 mW for the block, 26.2 mW per cluster
+     - 118.5 mW for the block, 26.2 mW per cluster
      - sign-off ``power``
 
 The drop and power figures use the SRAM's single typical timing and power model at every corner, and the specified SRAM access power added to it, so they are estimates.
@@ -90,15 +90,15 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - 10 ns
-     - SS 226.7 to 751.7 ps, TT 172.7 to 535.9 ps, FF 140.2 to 416.8 ps
+     - SS 238.4 to 810.2 ps, TT 182.5 to 585.7 ps, FF 149.4 to 457.7 ps
    * - ``pclk``
      - 10 ns
      - 10 ns
-     - SS 236.6 to 277.0 ps, TT 178.3 to 208.3 ps, FF 143.3 to 167.0 ps
+     - SS 237.7 to 278.1 ps, TT 179.2 to 209.2 ps, FF 144.1 to 167.9 ps
 
-``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 247.7 to 381.5 ps (SS) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. With the constraints' ``BUFx4_ASAP7_75t_R`` in front of ``clk`` the flow's final stage read 247.0 to 775.1 ps at SS. The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
+``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 247.7 to 381.5 ps at SS (182.3 to 273.5 ps at TT, 143.2 to 209.9 ps at FF) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. The project's clock check (``make check-clock``) read 256.6 to 831.1 ps at SS and at most 465.7 ps at FF on the final database and its extraction. The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
 
-The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` in ``func`` (on the build of commit 0f1026e, ``u_apb_regs.response_rdata[12]`` for ``clk`` and ``u_apb_regs.hold_addr[2]`` for ``pclk``). That register is found on the extracted parasitics, and the flow's ECO reads the SDC on them too, so on that build the flow's final stage, the hand-off SDC and sign-off all read +6.8 ps at SS on the worst path. At sign-off the port registers of ``clk`` stood at most 61.2 ps from their mean arrival at SS, within the specification's 62.5 ps.
+The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` in ``func`` (``u_thru_pipe.stage1_valid`` for ``clk`` and ``u_apb_regs.apb_prdata[8]`` for ``pclk``). That register is found on the extracted parasitics, as the flow's ECO rounds and sign-off find it, so the hand-off SDC and sign-off both read +8.0 ps at SS and +8.5 ps of hold at FF on the worst paths. The flow's repair and final stages read the SDC before the parasitics, take the register on estimates, and read +5.7 ps on the same database. At sign-off the port registers of ``clk`` stood at most 46.7 ps from their mean arrival at SS (31.1 ps at TT, 22.3 ps at FF), within the specification's 62.5 ps; the latest are the AXI address registers at +21.4 ps and the earliest the AXI next-beat registers at -20.2 ps by the project's report (``make port-skew``).
 
 Timing budgets
 --------------
@@ -172,7 +172,7 @@ Resets
 Scan
 ----
 
-Full scan uses mux-D flops. The block has nine chains. Their lengths below are traced through the hand-off netlists. On the build of release 1.1 the chains were flushed through the final netlists of both levels (9 chains, 12,534 scan flops, the longest 1,559), with none of the 30 SRAMs enabled or changed (``make check-scan``, ``runs/own_checks.rst``).
+Full scan uses mux-D flops. The block has nine chains. On the release build the chains were flushed through the final netlists of both levels (``make check-scan``): 9 chains, 12,534 scan flops, 1,559 flops on chains 0 to 6, 1,553 on chain 7 and 68 on chain 8, with none of the 30 SRAMs enabled or changed. Those totals are the ones below. The split of each chain into cluster and top segments was traced through the hand-off netlists of release 1.1 and was not traced again on this build; its sums equal this build's totals.
 
 .. list-table::
    :header-rows: 1
@@ -234,13 +234,14 @@ The kit's extraction rules hold one RC corner, so one SPEF serves every timing c
 Limitations
 -----------
 
-Both levels sign off on the build of commit 0f1026e (``runs/backend_sixth.rst``), and nothing is pending. The clock arrivals, reference registers and other read-back figures in the sections above come from the hand-off of the release 1.0 build (``runs/handoff.rst``); the views of this build were built and read back by ``make handoff`` as recorded at the end of ``runs/handoff.rst``, and those figures were not brought up to date from them.
+Both levels sign off on the release build of commit b695225 (``runs/release_1_2.rst``), and nothing is pending.
 
 Further limits of the views:
 
-- Flat timing across both levels (``make check-flat``) passes: setup +10.3 ps at SS and hold +2.7 ps at FF in ``func``. The top's own hold at FF is the same +2.7 ps, a small margin for a chip that times the block flat. The scan flush passes on all 9 chains (``runs/own_checks.rst``).
+- Flat timing across both levels (``make check-flat``) passes: setup +8.0 ps at SS and hold +8.5 ps at FF in ``func``. The top's own hold at FF is the same +8.5 ps, a small margin for a chip that times the block flat. The scan flush passes on all 9 chains.
 - The SRAMs are the kit's abstract macros. Their cells are empty in the GDS, their single Liberty view is typical and is used at every corner with a 10% derate, so every timing and power figure through them is an estimate. Their Liberty has no supply pins, and linking the LVS netlist reports the SRAMs' ``VDD`` and ``VSS`` connections as unknown ports (14 warnings in the cluster, 4 at the top).
-- DRC at sign-off judged 185 of 925 windows of the top and left 316,143 markers in 16 rules that stock blocks of the kit also break unjudged.
+- DRC at sign-off judged 185 of 925 windows of the top and left 316,214 markers in 17 rules that stock blocks of the kit also break unjudged.
 - The supply pins of the top exist only in the abstract and the LVS netlist, as described under power. The timing models have no ``pg_pin`` groups: the cluster's lists ``VDD`` and ``VSS`` as plain inputs without arcs, and the top's has no supply pins.
-- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,361 endpoints of the top and 4,159 of the cluster without a timing check. Of these, 2,644 at the top and 2,361 in the cluster are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. Their clocks were traced on the final databases of the build of commit 0f1026e (``make shift-untimed``, ``runs/handoff.rst``): 2,571 of the top's and 2,320 of the cluster's sit behind a clock gate whose test enable the ``shift`` SDC holds at 1, and OpenSTA passes no rising edge through an ICG whose ``SE`` is held at 1, so an OpenSTA session leaves those flops untimed in ``shift``; sign-off's ``shift`` runs time them. The other 73 at the top (54 whose clock path is more than 20 cells deep and was not followed to its end, 19 on ungated clocks) and 41 in the cluster (on ungated clocks) are not traced. The shift timing of the chains is therefore shown by sign-off's ``shift`` runs, not by these views.
+- The timing models are written in ``func`` only. On the netlists with the ``shift`` SDC the read-back finds 4,361 endpoints of the top and 4,159 of the cluster without a timing check. Of these, 2,645 at the top and 2,361 in the cluster are scan-flop ``SI`` pins, whose setup and hold checks the kit's Liberty conditions on ``D`` and ``SE``. Their clocks were traced on the release build's final databases (``make shift-untimed``, ``runs/handoff.rst``): 2,581 of the top's and 2,320 of the cluster's sit behind a clock gate whose test enable the ``shift`` SDC holds at 1, and OpenSTA passes no rising edge through an ICG whose ``SE`` is held at 1, so an OpenSTA session leaves those flops untimed in ``shift``; sign-off's ``shift`` runs time them. The other 64 at the top (50 whose clock path is more than 20 cells deep and was not followed to its end, 14 on ungated clocks) and 41 in the cluster (on ungated clocks) are not traced. The shift timing of the chains is therefore shown by sign-off's ``shift`` runs, not by these views.
+- Four clock gates of the top's AXI slave (``_15144_``, ``_15145_``, ``_15168_``, ``_15171_``), which the tree step moved earlier onto the net of a delay buffer 50 to 58 um away, read 66.7 to 68.2 ps of slew at their clock pins at TT (read on the final SPEF in a session of the project's own). Sign-off's clock-pin slew limit of 60 ps counts registers' pins, which read at most 28.8 ps.
 - The kit has no metal fill rules, so the GDS holds fill cells but no metal fill.

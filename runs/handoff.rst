@@ -238,3 +238,46 @@ The ``clk`` budgets count from ``u_param_store.g_bank[1].u_dec.stored_data[27]``
    shift-untimed pcc_top: 2645 SI pins and 1716 other endpoints without a check; SI by clock source: deep 50 icg 2581 port 14
 
 The top of this build failed sign-off on clock-pin slew, so these views are not a release, and ``doc/integration.rst`` still describes the views of release 1.1 with figures of the release 1.0 hand-off.
+
+Release build of b695225
+------------------------
+
+``make port-skew handoff shift-untimed`` ran in the clean clone of the release build of commit ``b695225`` (``release_1_2.rst``) once ``make signoff`` had built and signed off both levels, and ``make shift-untimed LEVEL=pcc_cluster`` beside it. ``make -n`` listed no flow stage beforehand. All six read-backs pass, and the hand-off SDC reads the same setup and hold at the top as sign-off (+8.0 ps at SS, +8.5 ps at FF):
+
+.. code-block:: text
+
+   HANDOFF PASS pcc_cluster gds
+   sdc pcc_cluster.func.sdc: 0 unconstrained endpoints
+   sta pcc_cluster func slow: setup 10.3 ps, hold 39.1 ps
+   sta pcc_cluster func fast: setup 229.2 ps, hold 10.3 ps
+   sta pcc_cluster func typical: setup 157.3 ps, hold 21.2 ps
+   HANDOFF PASS pcc_cluster logic
+   sdc pcc_cluster.shift.sdc: 4159 unconstrained endpoints
+   sta pcc_cluster shift slow: setup 3495.2 ps, hold 62.1 ps
+   sta pcc_cluster shift fast: setup 3723.0 ps, hold 21.2 ps
+   sta pcc_cluster shift typical: setup 3643.8 ps, hold 37.1 ps
+   HANDOFF PASS pcc_cluster physical
+   HANDOFF PASS pcc_top gds
+   sdc pcc_top.func.sdc: 0 unconstrained endpoints
+   sta pcc_top func slow: setup 8.0 ps, hold 26.2 ps
+   sta pcc_top func fast: setup 231.3 ps, hold 8.5 ps
+   sta pcc_top func typical: setup 161.9 ps, hold 19.8 ps
+   HANDOFF PASS pcc_top logic
+   sdc pcc_top.shift.sdc: 4361 unconstrained endpoints
+   sta pcc_top shift slow: setup 1071.5 ps, hold 68.6 ps
+   sta pcc_top shift fast: setup 1164.6 ps, hold 25.1 ps
+   sta pcc_top shift typical: setup 1133.1 ps, hold 42.0 ps
+   HANDOFF PASS pcc_top physical
+
+
+The ``clk`` budgets count from ``u_thru_pipe.stage1_valid`` and the ``pclk`` budgets from ``u_apb_regs.apb_prdata[8]``. The top's ``clk`` insertion delay from the pin, rising edge, runs from 238.4 to 810.2 ps at SS, 182.5 to 585.7 ps at TT and 149.4 to 457.7 ps at FF, the earliest sinks being the clusters' clock pins; ``pclk`` from 237.7 to 278.1 ps at SS, 179.2 to 209.2 ps at TT and 144.1 to 167.9 ps at FF. Inside the cluster ``clk`` runs from 247.7 to 381.5 ps at SS, 182.3 to 273.5 ps at TT and 143.2 to 209.9 ps at FF. ``make shift-untimed`` on the same databases:
+
+.. code-block:: text
+
+   shift-untimed pcc_cluster: 2361 SI pins and 1798 other endpoints without a check; SI by clock source: port 41 icg 2320
+   shift-untimed pcc_cluster: scan flops behind a clock gate 2369, others 78
+   shift-untimed pcc_top: 2645 SI pins and 1716 other endpoints without a check; SI by clock source: deep 50 icg 2581 port 14
+   shift-untimed pcc_top: scan flops behind a clock gate 2661, others 85
+
+
+These are the views of release 1.2, and ``doc/integration.rst`` describes them with this build's figures.

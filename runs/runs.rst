@@ -467,7 +467,97 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - 0
      - -
      - ``rebuild_1_1.rst``
-   * - release 1.2 build (36de8eb), cluster
+   * - build of 36de8eb, cluster
+     - sign-off
+     - +10.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 56.5%
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - tree
+     - -18.2
+     - -248.3
+     - +10.0
+     - -
+     - -
+     - 80.6%
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - global route
+     - -61.0
+     - -1,207.4
+     - -4.0
+     - 0
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - detailed route (extracted)
+     - -56.2
+     - -2,435.3
+     - -15.7
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - ECO round 1 (extracted)
+     - -23.1
+     - -497.1
+     - +9.0
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - ECO round 2 (extracted)
+     - -5.9
+     - -37.6
+     - +9.1
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - ECO round 3 (extracted)
+     - +9.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - final
+     - +5.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb, top
+     - sign-off (FAIL, clock-pin slew)
+     - +9.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - build of 36de8eb's placement, leaves under a gate's first buffer re-homed (0e0b94a)
+     - tree
+     - -18.5
+     - -248.5
+     - +10.0
+     - -
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - release 1.2 build (b695225), cluster
      - sign-off
      - +10.3
      - 0
@@ -477,9 +567,18 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - 56.5%
      - ``release_1_2.rst``
    * - release 1.2 build, top
+     - placement
+     - +0.3
+     - 0
+     - -
+     - -
+     - -
+     - 80.2%
+     - ``release_1_2.rst``
+   * - release 1.2 build, top
      - tree
-     - -18.2
-     - -248.3
+     - -18.5
+     - -248.5
      - +10.0
      - -
      - -
@@ -487,75 +586,66 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
      - ``release_1_2.rst``
    * - release 1.2 build, top
      - global route
-     - -61.0
-     - -1,207.4
-     - -4.0
+     - -58.0
+     - -1,230.9
+     - +2.9
      - 0
      - -
      - -
      - ``release_1_2.rst``
    * - release 1.2 build, top
-     - detailed route (extracted)
-     - -56.2
-     - -2,435.3
-     - -15.7
+     - detailed route (extracted, ECO read)
+     - -55.5
+     - -2,736.1
+     - -1.3
      - 0
      - 0
      - -
      - ``release_1_2.rst``
    * - release 1.2 build, top
      - ECO round 1 (extracted)
-     - -23.1
-     - -497.1
-     - +9.0
+     - -16.1
+     - -332.0
+     - +8.4
      - 0
      - 0
      - -
      - ``release_1_2.rst``
    * - release 1.2 build, top
      - ECO round 2 (extracted)
-     - -5.9
-     - -37.6
-     - +9.1
+     - -7.5
+     - -107.4
+     - +8.5
      - 0
      - 0
      - -
      - ``release_1_2.rst``
    * - release 1.2 build, top
-     - ECO round 3 (extracted)
-     - +9.1
+     - ECO round 3 (extracted, ECO result)
+     - +1.7
      - 0
-     - +9.9
+     - +8.5
      - 0
      - 0
      - -
      - ``release_1_2.rst``
    * - release 1.2 build, top
      - final
-     - +5.2
+     - +5.7
      - 0
-     - +9.9
+     - +8.5
      - 0
      - 0
-     - -
+     - 80.9%
      - ``release_1_2.rst``
    * - release 1.2 build, top
-     - sign-off (FAIL, clock-pin slew)
-     - +9.1
+     - sign-off (PASS)
+     - +8.0
      - 0
-     - +9.9
+     - +8.5
      - 0
      - 0
-     - -
-     - ``release_1_2.rst``
-   * - release 1.2 build's placement, leaves under a gate's first buffer re-homed (0e0b94a)
-     - tree
-     - -18.5
-     - -248.5
-     - +10.0
-     - -
-     - -
-     - -
+     - 80.9%
      - ``release_1_2.rst``
 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.

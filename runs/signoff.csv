@@ -25,17 +25,17 @@ pcc_top,bench_power_from_ns,16591
 pcc_top,bench_power_to_ns,62806
 pcc_top,bench_reload_cycles,544
 pcc_top,bench_score_cycles,39.28
-pcc_top,cell_area_um2,2845.16
+pcc_top,cell_area_um2,2868.94
 pcc_top,core_area_um2,89515.1
 pcc_top,die_area_um2,90120.3
-pcc_top,excepted_endpoints,864
+pcc_top,excepted_endpoints,862
 pcc_top,exceptions,16
-pcc_top,hold_slack_ns,0.002679
+pcc_top,hold_slack_ns,0.008497
 pcc_top,max_delays_ns,5.25
 pcc_top,period_ns,1.25
-pcc_top,power_mw,118.604
+pcc_top,power_mw,118.513
 pcc_top,score_cycles_per_fma_pair,39.28
-pcc_top,setup_slack_ns,0.006779
-pcc_top,synth_cells,10375
-pcc_top,timed_endpoints,12946
-pcc_top,wire_length_um,312819
+pcc_top,setup_slack_ns,0.007976
+pcc_top,synth_cells,10222
+pcc_top,timed_endpoints,12945
+pcc_top,wire_length_um,319752
