@@ -3,6 +3,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include flow/eco_irq.mk
 
 SIGNOFF_OUT := build/signoff_runs
 
