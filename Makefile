@@ -47,11 +47,15 @@ build/signoff/pcc_cluster/report.json: $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUIL
 build/signoff/pcc_top/report.json: $(TOP_BUILD)/final.gds build/signoff/pcc_cluster/report.json
 	signoff run signoff/pcc_top.toml $(SIGNOFF_FLAGS)
 
-# a failed sign-off run still leaves the own checks to run
+# a failed sign-off run still leaves the own checks to run. the interrupt
+# ECO follows on the released top, with its own sign-off and checks.
 signoff:
 	$(MAKE) -j2 build/signoff/pcc_top/report.json; judged=$$?; \
 	  $(MAKE) -k -j3 power-runs $(OWN_CHECKS_BUT_POWER) CHECK_STAGE=final XCHECK_VIEWS="rtl synth final"; checked=$$?; \
-	  $(MAKE) check-power && exit $$((judged || checked))
+	  $(MAKE) check-power; powered=$$?; \
+	  $(MAKE) eco-irq-signoff; eco=$$?; \
+	  $(MAKE) -k eco-irq-checks; eco_checked=$$?; \
+	  exit $$((judged || checked || powered || eco || eco_checked))
 
 # power and static drop of the idle, one-cluster and full-load bench runs at
 # both levels, each top run carrying the cluster's run of the same load

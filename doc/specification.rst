@@ -216,6 +216,11 @@ Fan-out
 
 64-bit word j of a copy is store word ``FANOUT_SRC + 2j`` (low half) and ``FANOUT_SRC + 2j + 1`` (high half), read from both banks in one cycle, and goes to parameter word ``FANOUT_DST + j`` of every target cluster. The fan-out moves one word per cycle while every target's host port has a credit. A copy ends when all its writes have been answered. Software hands the parameter flag to a cluster only after ``FANOUT_CTRL`` shows the copy finished without error, and the register refuses the hand-over while the copy is active, so a cluster that waits on flag 4 never resumes on a half-loaded set.
 
+Interrupts
+~~~~~~~~~~
+
+``irq`` lets software sleep while the clusters score. A cluster that executes its halt word, or stops at a ``WAIT`` for its next input block, sets ``IRQ_STATUS[3]`` or ``IRQ_STATUS[4]`` on the rise of its done or waiting bit, next to the fan-out, double-error and cluster-error causes of bits 2:0. The core registers keep each cluster's done and waiting bits of the previous cycle to find the rise, so a status bit that stays high raises one interrupt. The interface document gives the timing and the cases around a core reset and a write-one-to-clear, and ``model/interrupts.py`` models the register cycle by cycle. Bits 4:3 came as an ECO on the routed release 1.2 top (release 1.3).
+
 Clocks and resets
 -----------------
 

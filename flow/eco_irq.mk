@@ -26,3 +26,27 @@ $(ECO_IRQ)/synth/synth.v: $(ECO_IRQ_SRC)/pcc_top_eco_irq.json flow/common/synth.
 	  RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)" \
 	  yosys -c flow/common/synth.tcl,$(ECO_IRQ)/synth/synth.log)
 	@python3 flow/common/count_cells.py $(ECO_IRQ)/synth/synth_stat.txt | tee $(ECO_IRQ)/synth/cell_count.txt
+
+# registers whose next state or clock changed, and their cones, against the
+# frozen synthesis
+$(ECO_IRQ)/cones.tcl: $(ECO_IRQ)/synth/synth.v $(TOP_BUILD)/synth.v flow/common/eco_cones.py
+	python3 flow/common/eco_cones.py $(TOP_BUILD)/synth.v $(ECO_IRQ)/synth/synth.v $(FLOW_BUILD)/lib $@ | tee $(ECO_IRQ)/cones.log
+
+# the ECO on the released routed top, routed where it changed
+$(ECO_IRQ_FLOW)/eco_route.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(ECO_IRQ)/cones.tcl \
+    flow/pcc_top/eco_irq.tcl flow/pcc_top/eco_irq_route.sh
+	@mkdir -p $(ECO_IRQ_FLOW)
+	@ECO_START=$(TOP_BUILD)/final.odb ECO_SPEF=$(TOP_BUILD)/final.spef ECO_BUILD=$(ECO_IRQ_FLOW) \
+	  ECO_CONES=$(ECO_IRQ)/cones.tcl $(FLOW_ENV) $(BACKEND_ENV) flow/pcc_top/eco_irq_route.sh
+	@grep -h "FLW-01[1-2][0-9]" $(ECO_IRQ_FLOW)/eco.log
+
+$(ECO_IRQ_FLOW)/final.odb: $(ECO_IRQ_FLOW)/eco_route.odb flow/pcc_top/eco_irq_final.tcl
+	$(call run_stage,ECO_BUILD=$(ECO_IRQ_FLOW) $(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_irq_final.tcl,$(ECO_IRQ_FLOW)/final.log)
+	@grep "FLW-0130" $(ECO_IRQ_FLOW)/final.log
+
+$(ECO_IRQ_FLOW)/final.gds: $(ECO_IRQ_FLOW)/final.odb $(CLUSTER_BUILD)/final.gds
+	$(call stream_gds,pcc_top,$(ECO_IRQ_FLOW)/final.def,$(TOP_LEFS),$(CELL_GDS) $(CLUSTER_BUILD)/final.gds,$@)
+
+# sign-off of the ECO'd top against the released cluster's run
+eco-irq-signoff: $(ECO_IRQ_FLOW)/final.gds build/signoff/pcc_cluster/report.json
+	signoff run signoff/pcc_top_eco_irq.toml $(SIGNOFF_FLAGS)

@@ -5,6 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gaussian
+import interrupts
 import run_gaussian
 import secded
 from fma import fma
@@ -125,9 +126,43 @@ def check_gaussian(bad):
     return failures
 
 
+# (cycle by cycle: done, waiting, clear, enable) and the expected status
+# and irq after each edge, from the interface's interrupt rules
+def check_interrupts(bad):
+    model = interrupts.Interrupts()
+    steps = [
+        ((0, 0, None, 0x18), 0x00, 0),
+        ((0x1, 0, None, None), 0x08, 0),
+        ((0x1, 0, None, None), 0x08, 1),
+        ((0x1, 0, 0x08, None), 0x00, 1),
+        ((0x1, 0, None, None), 0x00, 0),
+        ((0x0, 0x4, None, None), 0x10, 0),
+        ((0x0, 0x4, 0x10, None), 0x00, 1),
+        ((0x2, 0x4, 0x08, None), 0x08, 0),
+        ((0x2, 0x4, None, 0x00), 0x08, 1),
+        ((0x2, 0x4, None, None), 0x08, 0),
+    ]
+    if bad:
+        steps[7] = ((0x2, 0x4, 0x08, None), 0x00, 0)
+    failures = 0
+    for cycle, ((done, waiting, clear, enable), status, irq) in enumerate(steps):
+        model.step(done, waiting, clear=clear, enable=enable)
+        if (model.status, model.irq) != (status, irq):
+            failures += 1
+            print("FAIL interrupts cycle %d: status %02x irq %d, expected %02x %d" % (
+                cycle, model.status, model.irq, status, irq))
+    model.step(0xF, 0xF, in_reset=True)
+    model.step(0, 0)
+    if model.status != 0:
+        failures += 1
+        print("FAIL interrupts: a rise during reset was recorded")
+    print("interrupts: %d cycles" % (len(steps) + 2))
+    return failures
+
+
 def main():
     bad = "--bad" in sys.argv
-    failures = check_fma(bad) + check_secded(bad) + check_gaussian(bad)
+    failures = check_fma(bad) + check_secded(bad) + check_gaussian(bad) + check_interrupts(bad)
     print("selftest %s (%d failures)" % ("FAILED" if failures else "passed", failures))
     sys.exit(1 if failures else 0)
 

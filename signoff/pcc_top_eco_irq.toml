@@ -117,3 +117,26 @@ start = "build/flow/pcc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the listed cells are the ECO's own: swept gates of the replaced cones, and the clock pins that the new flops and the new gate add or move"
+
+# the ECO's own bounds, set from the resynthesized cone before the ECO ran:
+# 148 cells (134 cone cells with the new gate, 12 flops, one leaf buffer)
+# of 62.4 um total width, about 578 fill sites of 0.108 um under them
+# cone, flops and leaf buffer, up to 40 repair buffers, and fill for the sites beside them
+[[goal]]
+figure = "cells_added"
+max = 400
+
+# the replaced cones (up to 60 cells) and the fill under 62.4 um of new cells
+[[goal]]
+figure = "cells_removed"
+max = 750
+
+# every start cell is locked while the new ones are legalized
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the release's ECO rounds routed about 20 nets again per changed cell
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
