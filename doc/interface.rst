@@ -260,9 +260,9 @@ Interrupts
 
 ``IRQ_STATUS[3]`` and ``[4]`` let software sleep through a scoring run instead of polling ``CLUSTER_STATUS``. Bit 3 is set when the done bit of any cluster (``CLUSTER_STATUS`` byte c, bit 3) changes from 0 to 1, and bit 4 when its waiting bit (bit 1) does. Both are write-one-to-clear, like bits 2:0. Release 1.2 has bits 2:0 only, and reads bits 4:3 of both registers as 0.
 
-The core compares each cluster's status bits with their value one ``clk`` cycle earlier. A bit that is 1 in cycle n and was 0 in cycle n - 1 sets its ``IRQ_STATUS`` bit at the end of cycle n, so the bit reads 1 from cycle n + 1, and ``irq`` rises in cycle n + 2 when the bit is enabled. The cluster error bits set ``IRQ_STATUS[2]`` with the same timing. A status bit that stays 1 sets nothing further, so a bit cleared while the cluster stays done or waiting stays clear until that cluster's bit falls and rises again. A rise of any one of the four clusters sets the bit, and ``CLUSTER_STATUS`` tells which.
+The core compares each cluster's status bits with their value one ``clk`` cycle earlier. A bit that is 1 in cycle n and was 0 in cycle n - 1 sets its ``IRQ_STATUS`` bit at the end of cycle n, so the bit reads 1 from cycle n + 1, and ``irq`` rises in cycle n + 2 when the bit is enabled. The cluster error bits set ``IRQ_STATUS[2]`` with the same timing. A rise of any one of the four clusters sets the bit, and ``CLUSTER_STATUS`` tells which. A status bit that stays 1 sets nothing further, so a bit cleared while a cluster stays done or waiting is set again only by a new rise, of that cluster or another.
 
-A rise in the cycle in which a write of one to that ``IRQ_STATUS`` bit takes effect leaves the bit at 1. Clearing a bit in ``IRQ_ENABLE`` masks ``irq`` only; ``IRQ_STATUS`` still records the rise.
+A core-register access lands in one ``clk`` cycle: a read returns the values of that cycle, and a write is made at its end. A rise in the cycle in which a write of one to that ``IRQ_STATUS`` bit lands leaves the bit at 1. A write that lands in cycle m and clears the last enabled bit makes ``irq`` fall in cycle m + 2, and so does a write of ``IRQ_ENABLE`` that masks it. Clearing a bit in ``IRQ_ENABLE`` masks ``irq`` only; ``IRQ_STATUS`` still records the rise. Bits 31:5 of both registers read as 0.
 
 While the core domain is in reset, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the stored earlier values are held at 0, so a rise during a core reset is not recorded. A status bit that is 1 in the first cycle after a core reset counts as a rise, because its earlier value is 0. The clusters leave reset one cycle after the core registers with their done and waiting bits at 0, so neither bit of a cluster can be 1 in that cycle, and the first rise after a core reset comes from a start (done) or a ``WAIT`` (waiting).
 

@@ -33,7 +33,7 @@ $(ECO_IRQ)/cones.tcl: $(ECO_IRQ)/synth/synth.v $(TOP_BUILD)/synth.v flow/common/
 	python3 flow/common/eco_cones.py $(TOP_BUILD)/synth.v $(ECO_IRQ)/synth/synth.v $(FLOW_BUILD)/lib $@ | tee $(ECO_IRQ)/cones.log
 
 # the ECO on the released routed top, routed where it changed
-$(ECO_IRQ_FLOW)/eco_route.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(ECO_IRQ)/cones.tcl \
+$(ECO_IRQ_FLOW)/eco_route.odb: $(TOP_BUILD)/final.odb $(ECO_IRQ)/cones.tcl \
     flow/pcc_top/eco_irq.tcl flow/pcc_top/eco_irq_route.sh
 	@mkdir -p $(ECO_IRQ_FLOW)
 	@ECO_START=$(TOP_BUILD)/final.odb ECO_SPEF=$(TOP_BUILD)/final.spef ECO_BUILD=$(ECO_IRQ_FLOW) \
@@ -50,3 +50,22 @@ $(ECO_IRQ_FLOW)/final.gds: $(ECO_IRQ_FLOW)/final.odb $(CLUSTER_BUILD)/final.gds
 # sign-off of the ECO'd top against the released cluster's run
 eco-irq-signoff: $(ECO_IRQ_FLOW)/final.gds build/signoff/pcc_cluster/report.json
 	signoff run signoff/pcc_top_eco_irq.toml $(SIGNOFF_FLAGS)
+
+# reports, not checks of the sign-off command: port-register skew on the
+# ECO's placement (estimates) and on its extraction, and every clock pin's
+# slew at TT before and after the ECO
+.PHONY: eco-irq-port-skew eco-irq-clock-slew
+eco-irq-port-skew: $(ECO_IRQ_FLOW)/final.odb
+	$(call run_stage,SKEW_DB=$(ECO_IRQ_FLOW)/eco_place.odb SKEW_SPEF= SKEW_OUT=$(ECO_IRQ_FLOW)/reports/port_skew_placed.txt \
+	  $(OPENROAD) flow/pcc_top/port_skew.tcl,$(ECO_IRQ_FLOW)/port_skew_placed.log)
+	$(call run_stage,SKEW_DB=$(ECO_IRQ_FLOW)/final.odb SKEW_SPEF=$(ECO_IRQ_FLOW)/final.spef SKEW_OUT=$(ECO_IRQ_FLOW)/reports/port_skew.txt \
+	  $(OPENROAD) flow/pcc_top/port_skew.tcl,$(ECO_IRQ_FLOW)/port_skew.log)
+	@grep -h "FLW-0097" $(ECO_IRQ_FLOW)/port_skew_placed.log $(ECO_IRQ_FLOW)/port_skew.log
+
+eco-irq-clock-slew: $(ECO_IRQ_FLOW)/final.odb
+	$(call run_stage,SLEW_DB=$(TOP_BUILD)/final.odb SLEW_SPEF=$(TOP_BUILD)/final.spef SLEW_OUT=$(ECO_IRQ_FLOW)/reports/clock_slew_before.txt \
+	  $(OPENROAD) flow/pcc_top/clock_pin_slew.tcl,$(ECO_IRQ_FLOW)/clock_slew_before.log)
+	$(call run_stage,SLEW_DB=$(ECO_IRQ_FLOW)/final.odb SLEW_SPEF=$(ECO_IRQ_FLOW)/final.spef SLEW_OUT=$(ECO_IRQ_FLOW)/reports/clock_slew_after.txt \
+	  $(OPENROAD) flow/pcc_top/clock_pin_slew.tcl,$(ECO_IRQ_FLOW)/clock_slew_after.log)
+	python3 flow/common/eco_clock_slew.py $(ECO_IRQ_FLOW)/reports/clock_slew_before.txt $(ECO_IRQ_FLOW)/reports/clock_slew_after.txt \
+	  'u_core_regs.irq_enable*' | tee $(ECO_IRQ_FLOW)/reports/clock_slew.txt
