@@ -355,8 +355,12 @@ foreach register $eco_new_registers {
     [$inst findITerm CLK] connect $leaf_net
   }
 }
+# a new gate takes its clock from the parent net itself, as a leaf buffer
+# does, so that its flops are clocked no later than the leaves beside it;
+# behind the new leaf buffer they came 30 ps later, and hold missed by
+# 14.6 ps at FF on a trial run
 dict for {gate registers} $eco_gates {
-  [[$block findInst "eco_irq$gate"] findITerm CLK] connect $leaf_net
+  [[$block findInst "eco_irq$gate"] findITerm CLK] connect [[$sibling_inst findITerm A] getNet]
 }
 
 # registers that move onto the new gate
@@ -543,44 +547,109 @@ close $handle
 utl::info FLW 120 "eco irq: [llength $order] flops stitched ahead of [$member getName]"
 
 # slew, setup and hold of the new logic on estimates, the rest extracted;
-# margins as the release's routed repair
-estimate_parasitics -placement
-if {$start_spef ne ""} {
-  foreach corner $corners {
-    read_spef -corner $corner $start_spef
+# margins as the release's routed repair. a second pass repairs on the
+# legal places: on the first pass's places the new nets read up to 18 ps
+# slower, and hold was 17 ps short once legalized.
+# each repair step estimates every net again, so the start's extraction is
+# read back before the next one
+proc read_eco_parasitics {} {
+  estimate_parasitics -placement
+  if {$::start_spef ne ""} {
+    foreach corner $::corners {
+      read_spef -corner $corner $::start_spef
+    }
   }
 }
-repair_design -slew_margin 25 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 121 [format "eco irq: repaired, WNS %.1f ps, hold %.1f ps, new nets on estimates" $wns $hold]
-# a start cell keeps its outline, so that it need not move: a resize to
-# another width goes back, a swap of threshold flavour stays
-set fresh {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend fresh $inst
+for {set pass 1} {$pass <= 2} {incr pass} {
+  read_eco_parasitics
+  repair_design -slew_margin 25 -cap_margin 10
+  read_eco_parasitics
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  read_eco_parasitics
+  repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 121 [format "eco irq: repair pass %d, WNS %.1f ps, hold %.1f ps, new nets on estimates" $pass $wns $hold]
+  # a start cell keeps its outline, so that it need not move: a resize to
+  # another width goes back, a swap of threshold flavour stays
+  set fresh {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend fresh $inst
+      continue
+    }
+    set old [$db findMaster [lindex [dict get $before $name] 0]]
+    if {[$inst getMaster] eq $old} continue
+    if {[[$inst getMaster] getWidth] != [$old getWidth]} {
+      utl::info FLW 122 "eco irq: start cell $name back from [[$inst getMaster] getName] to [$old getName]"
+      $inst swapMaster $old
+    } else {
+      lappend resized "$name [$old getName] [[$inst getMaster] getName]"
+    }
+  }
+  set handle [open $eco_build/reports/eco_irq_resized.txt w]
+  puts $handle [join $resized \n]
+  close $handle
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $fresh $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+# the resizer times every net on estimates, the start's clock tree too, and
+# so misses hold that the start's extraction shows at the new and changed
+# registers. those endpoints get hold buffers one at a time, on the
+# extraction with the new nets estimated, while their setup allows.
+set eco_endpoints [dict create]
+foreach register $changed_registers {
+  dict set eco_endpoints [find_register [lindex [dict get $eco_synth_names $register] 0]] 1
+}
+dict set eco_endpoints $member 1
+set inserted 0
+read_eco_parasitics
+# a later search frees the paths of an earlier one, so the endpoints are
+# read out before their setup is searched
+set candidates {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 8] {
+  set pin [$path pin]
+  set inst [$block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]]
+  if {$inst eq "NULL" || ![dict exists $eco_endpoints $inst]} continue
+  lappend candidates [list [get_full_name $pin] [get_property $path slack]]
+}
+set short {}
+foreach item $candidates {
+  lassign $item pin slack
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack]
+  if {$setup < 100} {
+    utl::warn FLW 129 "eco irq: $pin hold $slack ps, setup only $setup ps"
     continue
   }
-  set old [$db findMaster [lindex [dict get $before $name] 0]]
-  if {[$inst getMaster] eq $old} continue
-  if {[[$inst getMaster] getWidth] != [$old getWidth]} {
-    utl::info FLW 122 "eco irq: start cell $name back from [[$inst getMaster] getName] to [$old getName]"
-    $inst swapMaster $old
-  } else {
-    lappend resized "$name [$old getName] [[$inst getMaster] getName]"
-  }
+  lappend short $item
 }
-set handle [open $eco_build/reports/eco_irq_resized.txt w]
-puts $handle [join $resized \n]
-close $handle
+
+# one pass only: OpenSTA stopped on an assertion when the paths were
+# searched again after the insertion. the delay cell follows the deficit.
+foreach item $short {
+  lassign $item pin slack
+  set deficit [expr {8 - $slack}]
+  set cell [expr {$deficit <= 10 ? "HB1xp67_ASAP7_75t_R" : ($deficit <= 20 ? "HB2xp67_ASAP7_75t_R" : "HB3xp67_ASAP7_75t_R")}]
+  incr inserted
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+    -buffer_name eco_irq_hold$inserted -net_name eco_irq_hold_net$inserted
+  utl::info FLW 133 [format "eco irq: %s before %s, hold %.1f ps" $cell $pin $slack]
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $fresh $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -590,6 +659,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+set fresh {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend fresh $inst
+  }
+}
+utl::info FLW 127 "eco irq: $inserted hold buffers at the new and changed registers"
+read_eco_parasitics
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 128 [format "eco irq: legal places, WNS %.1f ps, hold %.1f ps, new nets on estimates" $wns $hold]
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $eco_build/reports/eco_irq_placed_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $eco_build/reports/eco_irq_placed_setup.rpt
 
 # fill back where no new cell stands
 set restored 0
@@ -679,7 +761,7 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
       odb::dbWire_destroy [$net getWire]
     }
     lappend rerouted [$net getName]
-    utl::info FLW 127 "eco irq: [$net getName] routed again for $pin"
+    utl::info FLW 132 "eco irq: [$net getName] routed again for $pin"
   }
   close $handle
 }
