@@ -490,10 +490,19 @@ foreach register $eco_new_registers {
 }
 set centre_x [expr {$sum_x / [llength $eco_new_registers]}]
 set centre_y [expr {$sum_y / [llength $eco_new_registers]}]
+# the member ahead of which they go is a flop of the leaf beside the new
+# leaf buffer, so that the last link has no clock skew to speak of; ahead of
+# a register on a gated leaf it missed hold by 48 ps
+set members {}
+foreach iterm [[$block findNet $best] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $before [$inst getName]]} {
+    lappend members $inst
+  }
+}
 set member ""
 set member_distance 1e9
-foreach register [concat $eco_data_registers $eco_clocked_registers] {
-  set inst [find_register [lindex [dict get $eco_synth_names $register] 0]]
+foreach inst $members {
   set input [[$inst findITerm SI] getNet]
   if {$input eq "NULL" || [llength [$input getBTerms]] > 0 || [$input getFirstOutput] eq "NULL"} continue
   if {[llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} continue
@@ -505,7 +514,7 @@ foreach register [concat $eco_data_registers $eco_clocked_registers] {
   }
 }
 if {$member eq ""} {
-  utl::error FLW 119 "eco irq: no changed register stands inside a chain"
+  utl::error FLW 119 "eco irq: no flop of leaf $best stands inside a chain"
 }
 set member_input [$member findITerm SI]
 set chain_net [$member_input getNet]
