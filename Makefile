@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include flow/eco_irq.mk
+include flow/eco_irq_checks.mk
 
 SIGNOFF_OUT := build/signoff_runs
 

@@ -172,7 +172,7 @@ Resets
 Scan
 ----
 
-Full scan uses mux-D flops. The block has nine chains. On the release build the chains were flushed through the final netlists of both levels (``make check-scan``): 9 chains, 12,534 scan flops, 1,559 flops on chains 0 to 6, 1,553 on chain 7 and 68 on chain 8, with none of the 30 SRAMs enabled or changed. Those totals are the ones below. The split of each chain into cluster and top segments was traced through the hand-off netlists of release 1.1 and was not traced again on this build; its sums equal this build's totals.
+Full scan uses mux-D flops. The block has nine chains. On the release build the chains were flushed through the final netlists of both levels (``make check-scan``): 9 chains, 12,534 scan flops, 1,559 flops on chains 0 to 6, 1,553 on chain 7 and 68 on chain 8, with none of the 30 SRAMs enabled or changed. Those totals are the ones below. The split of each chain into cluster and top segments was traced through the hand-off netlists (``make scan-segments``, which also names the first and last flop of each segment) of a later ``make signoff`` at b695225, whose hand-off read-back gave exactly this build's figures. Its sums equal this build's totals.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +230,15 @@ Views
      - ``write_sdc`` after reading the mode's constraints on the final database
 
 The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner. The written SDC has every port budget resolved to its reference register and no longer needs the sign-off tool's helper that the project's constraints source.
+
+The ECO'd top (release 1.3)
+---------------------------
+
+Release 1.3 is the release 1.2 top with the completion interrupts (``IRQ_STATUS[4:3]``, ``IRQ_ENABLE[4:3]``) added as an ECO on its routed database (``make eco-irq``, ``runs/eco_irq.rst``). Ports, pins, outline, the cluster and every placed cell of release 1.2 stay; the figures in this section come from the ECO's build on the rebuild of release 1.2 in ``runs/eco_irq.rst``, and the views are written by ``make eco-irq-handoff`` into ``build/eco_irq/handoff/pcc_top``, timed on the released cluster's views. The rest of these notes holds for both releases.
+
+- The hand-off read-back passes on both netlists. In ``func`` the read-back gives setup +5.2 ps at SS and hold +5.6 ps at FF (release 1.2: +8.0 ps and +8.5 ps), TT +159.4 ps and +8.3 ps. In ``shift`` it gives setup +1,071.3 ps at SS and hold +25.4 ps at FF.
+- Scan: 9 chains of 12,546 flops. The 12 new flops sit in the top segment of one ``clk`` chain, ahead of ``u_core_regs.irq_status[1]``, so that chain has 1,571 flops and its top segment 346 (see the chain table below for the others).
+- Clocks: the new flops hang on a leaf buffer of their own beside ``clkbuf_3_0__f_clk_regs``, and the new clock gate on that buffer's parent net. No port register moves to another leaf.
 
 Limitations
 -----------

@@ -40,7 +40,12 @@ $(ECO_IRQ_FLOW)/eco_route.odb: $(TOP_BUILD)/final.odb $(ECO_IRQ)/cones.tcl \
 	  ECO_CONES=$(ECO_IRQ)/cones.tcl $(FLOW_ENV) $(BACKEND_ENV) flow/pcc_top/eco_irq_route.sh
 	@grep -h "FLW-01[1-2][0-9]" $(ECO_IRQ_FLOW)/eco.log
 
-$(ECO_IRQ_FLOW)/final.odb: $(ECO_IRQ_FLOW)/eco_route.odb flow/pcc_top/eco_irq_final.tcl
+# the last setup misses, repaired by threshold swaps on the extraction
+$(ECO_IRQ_FLOW)/repair_swaps.txt: $(ECO_IRQ_FLOW)/eco_route.odb flow/pcc_top/eco_irq_repair.tcl
+	$(call run_stage,ECO_BUILD=$(ECO_IRQ_FLOW) $(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_irq_repair.tcl,$(ECO_IRQ_FLOW)/repair.log)
+	@grep "FLW-013[46]" $(ECO_IRQ_FLOW)/repair.log
+
+$(ECO_IRQ_FLOW)/final.odb: $(ECO_IRQ_FLOW)/eco_route.odb $(ECO_IRQ_FLOW)/repair_swaps.txt flow/pcc_top/eco_irq_final.tcl
 	$(call run_stage,ECO_BUILD=$(ECO_IRQ_FLOW) $(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_irq_final.tcl,$(ECO_IRQ_FLOW)/final.log)
 	@grep "FLW-0130" $(ECO_IRQ_FLOW)/final.log
 

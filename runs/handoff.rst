@@ -281,3 +281,19 @@ The ``clk`` budgets count from ``u_thru_pipe.stage1_valid`` and the ``pclk`` bud
 
 
 These are the views of release 1.2, and ``doc/integration.rst`` describes them with this build's figures.
+
+Chain segments of release 1.2
+-----------------------------
+
+``make handoff`` ran again in a clone of its own, on copies of the final databases, GDS and cluster views of a later ``make signoff`` at ``b695225`` in a fresh clone, with the hand-off scripts that now take their folders as arguments (defaults as before). Its 22 verdict, ``sdc`` and ``sta`` lines equal those of the release build above. ``make scan-segments`` then traced each top chain from ``scan_out[k]`` back to ``scan_in[k]`` through the logic netlists of both levels, and gave the same split through the LVS netlists:
+
+.. code-block:: text
+
+   chain 0 (clk): scan_in[0] to scan_out[0], 1559 flops: top 1, u_cluster0 306, u_cluster1 306, u_cluster2 306, u_cluster3 306, top 334
+   chain 7 (clk): scan_in[7] to scan_out[7], 1553 flops: top 1, u_cluster0 305, u_cluster1 305, u_cluster2 305, u_cluster3 305, top 332
+   chain 8 (pclk): scan_in[8] to scan_out[8], 68 flops: top 68
+   SCAN SEGMENTS PASS: chains=9/9 flops=12534 longest=1559 top_flops=2746/2746 cluster_chains=32/32 cluster_flops=2447/2447
+
+Chains 1 to 6 split as chain 0. Chain k passes chain k of each cluster, in the order ``u_cluster0`` to ``u_cluster3``, and its head flop is a write-strobe or next-strobe register of the AXI slave (``u_axi_slave.next_strb[10]`` on chain 0). The split equals the one that the integration notes gave from release 1.1's views, and the sums equal the scan flush of the release build. With one top flop's ``SI`` cut, the trace failed on chain 6 (``runs/own_checks.rst``).
+
+``make eco-irq-handoff`` then ran on a stand-in for the ECO's database, the same released top copied into ``build/eco_irq/flow``: every view in ``build/eco_irq/handoff/pcc_top`` equals byte for byte the one of ``build/handoff/pcc_top``, its three read-backs pass with the lines above, linked against the cluster's views from ``build/flow/pcc_cluster/abstract``, and ``build/handoff`` was not written.

@@ -34,6 +34,9 @@ Each check that the project writes was run once on a bad input and gave its fail
    * - ``scripts/flat_timing.tcl``
      - no routed data
      - FAIL, no routed data yet
+   * - ``scripts/scan_segments.py``
+     - ``--selftest-bad``: one top scan flop's ``SI`` tied to 0 as read; and a copy of the top's hand-off netlist with the same pin cut
+     - ``SCAN SEGMENTS FAIL: chains=8/9 flops=10975``, naming chain 6 and the 335 top flops and 4 cluster chains left off it
    * - ``flow/check_floorplan.tcl``
      - the microcode SRAM turned to R0 in a copy of ``place.odb``
      - exit 1: pins facing west, not into the core; the SRAM within 5 um of its neighbour's pin edge; 3,607 cells in a macro halo
@@ -217,3 +220,43 @@ On the rebuild of release 1.1 (``rebuild_1_1.rst``) the top's final database was
      - ``FLAT TIMING FAIL: no routed data yet (missing pcc_top final netlist, pcc_top slow SPEF, ...)``
 
 The clock report's guard inside a session, which refuses placement estimates in the final stage, has not been seen to fail, because the check before the sessions start stops first on a missing SPEF.
+
+Folders as arguments
+--------------------
+
+Each check reads every level from a folder that it is given, ``build/flow/pcc_top`` and ``build/flow/pcc_cluster`` by default, and keeps its work files under ``build/checks`` unless given another folder. ``gating.py``, ``scan_flush.py`` and ``xcheck.sh`` take ``--top-build``, ``--cluster-build`` and ``--checks-dir``, and ``xcheck.sh`` also the design file whose sources it simulates (``--design``). The Tcl scripts take ``CHECK_TOP_BUILD``, ``CHECK_CLUSTER_BUILD`` and ``CHECK_DIR``, and flat timing also each level's sign-off folder (``CHECK_TOP_SIGNOFF``, ``CHECK_CLUSTER_SIGNOFF``, default ``build/signoff/LEVEL``). When neither sign-off's files nor a corner's own SPEF are there, flat timing now reads the flow's ``final.spef``. The targets ``check-*`` pass none of these, and ``make -n signoff`` lists the same command lines for them as before.
+
+``make eco-irq-checks`` gives the checks ``build/eco_irq/flow`` for the top, ``build/flow/pcc_cluster`` for the cluster and ``build/eco_irq/checks`` for logs and work files. The four-state run takes the patched design file and ``build/eco_irq/synth``, and flat timing gets no sign-off folder for the top, so it reads the ECO's ``final.v`` and ``final.spef``.
+
+The checks ran with their defaults in a clone of their own, on copies of the final databases, SPEFs, sign-off export and cluster views of a later ``make signoff`` at ``b695225`` in a fresh clone (exit status 0), three at a time in 9 min 27 s. Each log equals byte for byte the log that this build's own ``make signoff`` wrote with the scripts of ``b695225``, and the figures are those of the release build (``release_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figures
+   * - ``check-xprop`` (rtl, synth, final)
+     - 13 of 13 control outputs known over 300 cycles on each
+   * - ``check-gating``
+     - 96.8% of 12,542 flops gated (12,137), 0 of 138,855 cells SLVT
+   * - ``check-util``
+     - cluster 56.5% (36.2% cell density), top 80.9% (15.1%)
+   * - ``check-clock``
+     - top latency 256.6 to 831.1 ps at SS and at most 465.7 ps at FF, cluster at most 424.0 ps at SS
+   * - ``check-scan``
+     - 9 chains, 12,534 scan flops, longest 1,559, none of the 30 SRAMs touched
+   * - ``check-flat``
+     - ``func`` setup +8.0 ps at SS and hold +8.5 ps at FF, ``shift`` +1,071.5 ps and +21.2 ps
+
+Before the ECO's database existed, ``make eco-irq-checks`` ran on a stand-in: the same copies of the released top's ``final.odb``, ``final.v``, ``final.spef``, ``final.def`` and ``final.gds`` in ``build/eco_irq/flow``, its ``synth.v`` in ``build/eco_irq/synth``, and the patched RTL of ``make eco-irq-src``. Every check passed with the figures of the table, read from the ECO's folder (flat timing on the flow's ``final.spef`` of the top), so the run shows that the folders are followed and says nothing of the ECO itself. With the same folders each self-test still failed:
+
+.. code-block:: text
+
+   GATING FAIL: chip gated_flops_pct=21.2 (min 90, 2661 of 12542) slvt_cells_pct=0.0 (max 28, 0 of 138855)
+   XCHECK FAIL rtl: known_outputs=3/13 unknown_cycles=300 first_cycle=0 cycles=300
+   XCHECK FAIL final: known_outputs=2/13 unknown_cycles=300 first_cycle=0 cycles=300
+   UTILIZATION FAIL: pcc_cluster_utilization_pct=56.5 pcc_cluster_density_pct=36.2 pcc_top_utilization_pct=80.9 pcc_top_density_pct=15.1
+   CLOCK FAIL: pcc_top_slow_skew_ps=583.8 pcc_top_slow_latency_ps=831.1 pcc_top_fast_skew_ps=325.7 pcc_top_fast_latency_ps=465.7
+   SCAN FLUSH FAIL pcc_top: chains=8/9 flops=10975/12534 longest=1559 srams_touched=0/30
+
+The utilization run had 100 of the cluster's cells unplaced, the clock report found no tree in the placed cluster (140 loads on the root), and the cut cluster chain left top chain 3 without its pattern. With an empty ``build/eco_irq/flow`` every check target failed on its missing files (the four-state run passed its RTL view), flat timing with ``FLAT TIMING FAIL: no routed data yet``.

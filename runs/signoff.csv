@@ -39,3 +39,24 @@ pcc_top,setup_slack_ns,0.007976
 pcc_top,synth_cells,10222
 pcc_top,timed_endpoints,12945
 pcc_top,wire_length_um,319752
+pcc_top_eco_irq,bench_cycles,54650
+pcc_top_eco_irq,bench_fma_units,2
+pcc_top_eco_irq,bench_host_accesses_per_cycle,1
+pcc_top_eco_irq,bench_power_from_ns,16591
+pcc_top_eco_irq,bench_power_to_ns,62806
+pcc_top_eco_irq,bench_reload_cycles,544
+pcc_top_eco_irq,bench_score_cycles,39.28
+pcc_top_eco_irq,cell_area_um2,2882.58
+pcc_top_eco_irq,core_area_um2,89515.1
+pcc_top_eco_irq,die_area_um2,90120.3
+pcc_top_eco_irq,excepted_endpoints,890
+pcc_top_eco_irq,exceptions,16
+pcc_top_eco_irq,hold_slack_ns,0.005642
+pcc_top_eco_irq,max_delays_ns,5.25
+pcc_top_eco_irq,period_ns,1.25
+pcc_top_eco_irq,power_mw,118.535
+pcc_top_eco_irq,score_cycles_per_fma_pair,39.28
+pcc_top_eco_irq,setup_slack_ns,0.005192
+pcc_top_eco_irq,synth_cells,10296
+pcc_top_eco_irq,timed_endpoints,12996
+pcc_top_eco_irq,wire_length_um,322241

@@ -6,12 +6,13 @@ XCHECK_VIEWS ?= rtl synth
 CHECK_STAGE ?= latest
 
 # A check that dies without its verdict line still fails with one.
+CHECK_LOGS ?= build/checks
 define run_check
-	@mkdir -p build/checks
-	@($(2)) > build/checks/$(1).log 2>&1; status=$$?; \
+	@mkdir -p $(CHECK_LOGS)
+	@($(2)) > $(CHECK_LOGS)/$(1).log 2>&1; status=$$?; \
 	  grep -v "^\[WARNING\|^\[INFO\|^OpenSTA\|^Copyright\|^License\|^This is free\|^under certain\|^This program" \
-	    build/checks/$(1).log; \
-	  if [ $$status -ne 0 ] && ! grep -q " FAIL" build/checks/$(1).log; then \
+	    $(CHECK_LOGS)/$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -q " FAIL" $(CHECK_LOGS)/$(1).log; then \
 	    echo "$(1) FAIL: exited with status $$status, no verdict"; fi; \
 	  exit $$status
 endef

@@ -1,7 +1,8 @@
-# usage: [CLOCK_STAGE=final|latest] [CLOCK_SELFTEST_BAD=1] openroad -no_init -no_splash -exit scripts/clock_report.tcl
+# usage: [CLOCK_STAGE=final|latest] [CLOCK_SELFTEST_BAD=1] [CHECK_TOP_BUILD=DIR] [CHECK_CLUSTER_BUILD=DIR]
+#   [CHECK_DIR=DIR] openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set work build/checks/clock
+set work [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]/clock
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "latest"}]
 if {$stage ni {final latest}} {
   puts "CLOCK FAIL: unknown stage $stage"
@@ -13,14 +14,20 @@ set macros {
   pcc_top {fakeram7_2048x39}
 }
 
+# folder of a level's databases, parasitics and views
+proc build_of {level} {
+  set variable [dict get {pcc_top CHECK_TOP_BUILD pcc_cluster CHECK_CLUSTER_BUILD} $level]
+  return [expr {[info exists ::env($variable)] ? $::env($variable) : "build/flow/$level"}]
+}
+
 proc tree_database {level} {
   # the self-test judges the placed cluster, which has no tree
   if {[info exists ::env(CLOCK_SELFTEST_BAD)] && $::env(CLOCK_SELFTEST_BAD) && $level eq "pcc_cluster"} {
-    return build/flow/pcc_cluster/place.odb
+    return [build_of pcc_cluster]/place.odb
   }
   set order [expr {$::stage eq "final" ? {final} : {final route clock cts}}]
   foreach name $order {
-    set path build/flow/$level/$name.odb
+    set path [build_of $level]/$name.odb
     if {[file exists $path] && [file size $path] > 0} {
       return $path
     }
@@ -39,9 +46,10 @@ proc first_file {paths} {
 
 # the final stage never falls back to placement estimates
 proc parasitics_of {level corner} {
-  set paths [list build/flow/$level/final_$corner.spef build/flow/$level/final.spef]
+  set folder [build_of $level]
+  set paths [list $folder/final_$corner.spef $folder/final.spef]
   if {$::stage ne "final"} {
-    set paths [linsert $paths 1 build/flow/$level/$corner.spef]
+    set paths [linsert $paths 1 $folder/$corner.spef]
   }
   return [first_file $paths]
 }
@@ -61,7 +69,7 @@ if {[info exists ::env(CLOCK_LEVEL)]} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
   if {$level eq "pcc_top"} {
-    read_liberty build/flow/pcc_cluster/abstract/pcc_cluster_$corner.lib
+    read_liberty [build_of pcc_cluster]/abstract/pcc_cluster_$corner.lib
   }
   read_db $database
   read_sdc constraints/$level.func.sdc
@@ -122,18 +130,18 @@ set figures {}
 foreach level {pcc_cluster pcc_top} {
   set database [tree_database $level]
   if {$database eq "" && $stage eq "final"} {
-    puts "$level: build/flow/$level/final.odb missing or empty"
+    puts "$level: [build_of $level]/final.odb missing or empty"
     set failed 1
     continue
   }
   if {$database eq ""} {
-    puts "$level: no clock tree yet (no final, route, clock or cts database under build/flow/$level)"
+    puts "$level: no clock tree yet (no final, route, clock or cts database under [build_of $level])"
     set failed 1
     continue
   }
   foreach corner {slow fast} {
     if {$stage eq "final" && [parasitics_of $level $corner] eq ""} {
-      puts "$level $corner: no final SPEF under build/flow/$level"
+      puts "$level $corner: no final SPEF under [build_of $level]"
       set failed 1
       continue
     }

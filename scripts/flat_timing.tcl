@@ -1,10 +1,12 @@
-# usage: [FLAT_NETLIST=synth] sta -no_init -exit scripts/flat_timing.tcl
+# usage: [FLAT_NETLIST=synth] [CHECK_TOP_BUILD=DIR] [CHECK_CLUSTER_BUILD=DIR] [CHECK_TOP_SIGNOFF=DIR]
+#   [CHECK_CLUSTER_SIGNOFF=DIR] [CHECK_DIR=DIR] sta -no_init -exit scripts/flat_timing.tcl
 #
 # FLAT_NETLIST=synth times the synthesized netlists without parasitics, to
-# try the script before routing, and that run always fails.
+# try the script before routing, and that run always fails. An empty
+# CHECK_TOP_SIGNOFF reads the top's netlist and SPEF from its flow folder only.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set work build/checks/flat
+set work [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]/flat
 file mkdir $work
 set clusters {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
 set netlist_stage [expr {[info exists ::env(FLAT_NETLIST)] ? $::env(FLAT_NETLIST) : "final"}]
@@ -18,18 +20,39 @@ proc first_file {paths} {
   return ""
 }
 
-proc netlist_of {level stage} {
-  if {$stage eq "synth"} {
-    return [first_file [list build/flow/$level/synth.v]]
+# each level's flow folder and sign-off folder
+proc folder_of {level kind} {
+  set variable [dict get {pcc_top,build CHECK_TOP_BUILD pcc_cluster,build CHECK_CLUSTER_BUILD
+    pcc_top,signoff CHECK_TOP_SIGNOFF pcc_cluster,signoff CHECK_CLUSTER_SIGNOFF} $level,$kind]
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
   }
-  return [first_file [list build/signoff/$level/layout/final.v build/flow/$level/final.v]]
+  return [dict get {build build/flow signoff build/signoff} $kind]/$level
+}
+
+proc netlist_of {level stage} {
+  set build [folder_of $level build]
+  if {$stage eq "synth"} {
+    return [first_file [list $build/synth.v]]
+  }
+  set paths [list $build/final.v]
+  set signoff [folder_of $level signoff]
+  if {$signoff ne ""} {
+    set paths [linsert $paths 0 $signoff/layout/final.v]
+  }
+  return [first_file $paths]
 }
 
 # sign-off names its extractions by the kit's corner (SS, FF)
 proc spef_of {level corner} {
   set kit [dict get {slow SS fast FF typical TT} $corner]
-  return [first_file [list build/signoff/$level/parasitics/$kit.spef build/signoff/$level/parasitics/$corner.spef \
-    build/flow/$level/final_$corner.spef build/flow/$level/$corner.spef]]
+  set build [folder_of $level build]
+  set signoff [folder_of $level signoff]
+  set paths [list $build/final_$corner.spef $build/$corner.spef $build/final.spef]
+  if {$signoff ne ""} {
+    set paths [linsert $paths 0 $signoff/parasitics/$kit.spef $signoff/parasitics/$corner.spef]
+  }
+  return [first_file $paths]
 }
 
 # the register of the top level nearest its clock's mean arrival, the

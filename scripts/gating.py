@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: gating.py [--stage synth|place|final|latest] [--selftest-bad]
+# usage: gating.py [--stage synth|place|final|latest] [--top-build DIR] [--cluster-build DIR]
+#   [--checks-dir DIR] [--selftest-bad]
 import argparse
 import os
 import re
@@ -10,8 +11,6 @@ GATED_MIN_PCT = 90.0
 SLVT_MAX_PCT = 28.0
 LEVELS = ["pcc_cluster", "pcc_top"]
 CLUSTER_COPIES = 4
-BUILD = "build/flow"
-WORK = "build/checks/gating"
 
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
@@ -84,11 +83,11 @@ def analyse(instances, aliases):
     return {"flops": len(flops), "gated": gated_flops, "cells": len(cells), "slvt": slvt, "gates": gates}
 
 
-def netlist_for(level, stage):
+def netlist_for(folder, stage):
     candidates = {
-        "final": [f"{BUILD}/{level}/final.v", f"{BUILD}/{level}/final.odb"],
-        "place": [f"{BUILD}/{level}/place.odb"],
-        "synth": [f"{BUILD}/{level}/synth.v"],
+        "final": [f"{folder}/final.v", f"{folder}/final.odb"],
+        "place": [f"{folder}/place.odb"],
+        "synth": [f"{folder}/synth.v"],
     }
     order = ["final", "place", "synth"] if stage == "latest" else [stage]
     for name in order:
@@ -98,9 +97,9 @@ def netlist_for(level, stage):
     raise FileNotFoundError("missing or empty " + " or ".join(path for name in order for path in candidates[name]))
 
 
-def odb_to_verilog(path, level):
-    output = f"{WORK}/{level}_{os.path.basename(path)}.v"
-    script = f"{WORK}/write_{level}.tcl"
+def odb_to_verilog(path, level, work):
+    output = f"{work}/{level}_{os.path.basename(path)}.v"
+    script = f"{work}/write_{level}.tcl"
     with open(script, "w") as handle:
         handle.write(f"read_db {path}\nwrite_verilog {output}\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
@@ -110,7 +109,7 @@ def odb_to_verilog(path, level):
     return output
 
 
-def damaged_copy(path):
+def damaged_copy(path, work):
     # every clock gate replaced by a plain AND of clock and enable
     with open(path) as handle:
         text = handle.read()
@@ -121,7 +120,7 @@ def damaged_copy(path):
                 f".Y({pins['GCLK']}));")
 
     text = re.sub(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", swap, text, flags=re.S | re.M)
-    output = f"{WORK}/damaged_{os.path.basename(path)}"
+    output = f"{work}/damaged_{os.path.basename(path)}"
     with open(output, "w") as handle:
         handle.write(text)
     return output
@@ -130,20 +129,25 @@ def damaged_copy(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="latest", choices=["synth", "place", "final", "latest"])
+    parser.add_argument("--top-build", default="build/flow/pcc_top")
+    parser.add_argument("--cluster-build", default="build/flow/pcc_cluster")
+    parser.add_argument("--checks-dir", default="build/checks")
     parser.add_argument("--selftest-bad", action="store_true",
                         help="run on a copy of the cluster netlist whose clock gates are plain AND gates")
     options = parser.parse_args()
-    os.makedirs(WORK, exist_ok=True)
+    folders = {"pcc_top": options.top_build, "pcc_cluster": options.cluster_build}
+    work = f"{options.checks_dir}/gating"
+    os.makedirs(work, exist_ok=True)
 
     figures = {}
     try:
         for level in LEVELS:
-            path = netlist_for(level, options.stage)
+            path = netlist_for(folders[level], options.stage)
             source = path
             if path.endswith(".odb"):
-                path = odb_to_verilog(path, level)
+                path = odb_to_verilog(path, level, work)
             if options.selftest_bad and level == "pcc_cluster":
-                path = damaged_copy(path)
+                path = damaged_copy(path, work)
                 source = path
             figures[level] = analyse(*read_netlist(path, level))
             figures[level]["source"] = source

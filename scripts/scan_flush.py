@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: scan_flush.py [--level pcc_top|pcc_cluster] [--stage final|latest] [--selftest-bad]
+# usage: scan_flush.py [--level pcc_top|pcc_cluster] [--stage final|latest] [--top-build DIR]
+#   [--cluster-build DIR] [--checks-dir DIR] [--selftest-bad]
 import argparse
 import os
 import random
@@ -7,8 +8,6 @@ import re
 import subprocess
 import sys
 
-BUILD = "build/flow"
-WORK = "build/checks/scan"
 CHAINS = {"pcc_top": 9, "pcc_cluster": 8}
 CLUSTER_COPIES = 4
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s", re.M)
@@ -25,22 +24,22 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def stitched_netlist(level, stage):
-    final = f"{BUILD}/{level}/final.v"
+def stitched_netlist(level, folder, stage, work):
+    final = f"{folder}/final.v"
     if os.path.exists(final) and os.path.getsize(final) > 0:
         return final
     if stage == "final":
         raise CheckError(f"{final} missing or empty")
-    placed = f"{BUILD}/{level}/place.odb"
+    placed = f"{folder}/place.odb"
     if not os.path.exists(placed):
         raise CheckError(f"no stitched netlist yet: {final} and {placed} missing")
-    output = f"{WORK}/{level}_place.v"
+    output = f"{work}/{level}_place.v"
     if not os.path.exists(output) or os.path.getmtime(output) < os.path.getmtime(placed):
-        script = f"{WORK}/write_{level}.tcl"
+        script = f"{work}/write_{level}.tcl"
         with open(script, "w") as handle:
             handle.write(f"read_db {placed}\nwrite_verilog {output}\n")
         code = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                   f"{WORK}/write_{level}.log", 1200)
+                   f"{work}/write_{level}.log", 1200)
         if code != 0 or not os.path.exists(output):
             raise CheckError(f"openroad could not write a netlist from {placed}")
     return output
@@ -116,14 +115,14 @@ def chain_delay(inputs, outputs, limit):
     return None, None
 
 
-def damage(path):
+def damage(path, work):
     # cut the first scan flop's shift input, which breaks its chain
     with open(path) as handle:
         text = handle.read()
     text, count = re.subn(r"\.SI\(([^()]*)\)", ".SI(1'b0)", text, count=1)
     if count != 1:
         raise CheckError("no SI pin to cut in the damaged copy")
-    output = f"{WORK}/damaged_{os.path.basename(path)}"
+    output = f"{work}/damaged_{os.path.basename(path)}"
     with open(output, "w") as handle:
         handle.write(text)
     return output
@@ -133,22 +132,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", default="pcc_top", choices=sorted(CHAINS))
     parser.add_argument("--stage", default="latest", choices=["final", "latest"])
+    parser.add_argument("--top-build", default="build/flow/pcc_top",
+                        help="folder of the top's final.v or place.odb")
+    parser.add_argument("--cluster-build", default="build/flow/pcc_cluster",
+                        help="folder of the cluster's final.v or place.odb")
+    parser.add_argument("--checks-dir", default="build/checks")
     parser.add_argument("--selftest-bad", action="store_true",
                         help="cut one chain in a copy of the netlist; the check must fail")
     options = parser.parse_args()
     level = options.level
     chains = CHAINS[level]
-    os.makedirs(WORK, exist_ok=True)
+    folders = {"pcc_top": options.top_build, "pcc_cluster": options.cluster_build}
+    work = f"{options.checks_dir}/scan"
+    cells = f"{options.checks_dir}/cells"
+    os.makedirs(work, exist_ok=True)
 
     try:
         levels = ["pcc_top", "pcc_cluster"] if level == "pcc_top" else ["pcc_cluster"]
         netlists = {}
         for name in levels:
-            source = stitched_netlist(name, options.stage)
+            source = stitched_netlist(name, folders[name], options.stage, work)
             if options.selftest_bad and name == "pcc_cluster":
-                source = damage(source)
-            joined = f"{WORK}/{name}_ports.v"
-            if run(["python3", "scripts/netlist_ports.py", source, joined], f"{WORK}/ports_{name}.log", 300):
+                source = damage(source, work)
+            joined = f"{work}/{name}_ports.v"
+            if run(["python3", "scripts/netlist_ports.py", source, joined], f"{work}/ports_{name}.log", 300):
                 raise CheckError(f"ports of {source} not parsed")
             netlists[name] = (source, joined)
 
@@ -171,25 +178,25 @@ def main():
         cycles = 2 * (scan_flops // chains) + 600
         generator = random.Random(7)
         pattern = ["".join(generator.choice("01") for _ in range(chains)) for _ in range(cycles)]
-        pattern_file = f"{WORK}/{level}_pattern.txt"
+        pattern_file = f"{work}/{level}_pattern.txt"
         with open(pattern_file, "w") as handle:
             handle.write("\n".join(pattern) + "\n")
-        trace_file = f"{WORK}/{level}_trace.txt"
+        trace_file = f"{work}/{level}_trace.txt"
         if os.path.exists(trace_file):
             os.remove(trace_file)
-        bench = f"{WORK}/{level}_flush_tb.v"
+        bench = f"{work}/{level}_flush_tb.v"
         with open(bench, "w") as handle:
             handle.write(harness(level, ports, chains, cycles, pattern_file, trace_file))
 
-        if run(["python3", "scripts/cell_models.py", "build/checks/cells"], f"{WORK}/cells.log", 300):
+        if run(["python3", "scripts/cell_models.py", cells], f"{work}/cells.log", 300):
             raise CheckError("cell models not written")
-        image = f"{WORK}/{level}.vvp"
+        image = f"{work}/{level}.vvp"
         files = [joined for _, joined in netlists.values()]
         if run(["iverilog", "-g2012", "-o", image, "-s", "scan_flush_tb", bench, *files,
-                "build/checks/cells/asap7_cells.v", "build/checks/cells/fakeram.v"],
-               f"{WORK}/{level}.compile.log", 1200):
-            raise CheckError(f"compile failed (see {WORK}/{level}.compile.log)")
-        log = f"{WORK}/{level}.log"
+                f"{cells}/asap7_cells.v", f"{cells}/fakeram.v"],
+               f"{work}/{level}.compile.log", 1200):
+            raise CheckError(f"compile failed (see {work}/{level}.compile.log)")
+        log = f"{work}/{level}.log"
         if run(["vvp", "-n", image, "+fill_memories"], log, 3600):
             raise CheckError(f"simulation failed (see {log})")
         with open(trace_file) as handle:

@@ -1,4 +1,5 @@
-# usage: [UTIL_STAGE=place|final|latest] [UTIL_SELFTEST_BAD=1] openroad -no_init -no_splash -exit scripts/utilization.tcl
+# usage: [UTIL_STAGE=place|final|latest] [UTIL_SELFTEST_BAD=1] [CHECK_TOP_BUILD=DIR] [CHECK_CLUSTER_BUILD=DIR]
+#   [CHECK_DIR=DIR] openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 set stage [expr {[info exists ::env(UTIL_STAGE)] ? $::env(UTIL_STAGE) : "latest"}]
 set selftest_bad [expr {[info exists ::env(UTIL_SELFTEST_BAD)] && $::env(UTIL_SELFTEST_BAD)}]
@@ -6,13 +7,14 @@ set selftest_bad [expr {[info exists ::env(UTIL_SELFTEST_BAD)] && $::env(UTIL_SE
 # command reads it. At the top, where the partitions fill most of the core,
 # the floorplan's band is on the cells over the core that they leave.
 set bands {pcc_cluster {utilization 50.0 66.0} pcc_top {density 0.0 60.0}}
-set work build/checks/util
+set checks [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+set work $checks/util
 file mkdir $work
 
-proc database_for {level stage} {
+proc database_for {folder stage} {
   set order [expr {$stage eq "latest" ? {final place} : [list $stage]}]
   foreach name $order {
-    set path build/flow/$level/$name.odb
+    set path $folder/$name.odb
     if {[file exists $path] && [file size $path] > 0} {
       return $path
     }
@@ -20,12 +22,17 @@ proc database_for {level stage} {
   return ""
 }
 
+set builds [dict create \
+  pcc_cluster [expr {[info exists ::env(CHECK_CLUSTER_BUILD)] ? $::env(CHECK_CLUSTER_BUILD) : "build/flow/pcc_cluster"}] \
+  pcc_top [expr {[info exists ::env(CHECK_TOP_BUILD)] ? $::env(CHECK_TOP_BUILD) : "build/flow/pcc_top"}]]
+
 set failed 0
 set results {}
 foreach level {pcc_cluster pcc_top} {
-  set path [database_for $level $stage]
+  set folder [dict get $builds $level]
+  set path [database_for $folder $stage]
   if {$path eq ""} {
-    puts "$level: no $stage database under build/flow/$level"
+    puts "$level: no $stage database under $folder"
     set failed 1
     continue
   }

@@ -111,12 +111,21 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the registers are word-aligned and no register holds write bits 12 or 31:16"
 
-# the released top: ports, pins, outline, placement and clock tree stay
+# the released top: ports, pins, outline, placement and clock tree stay.
+# except, placement: the 39 gates of the replaced cones that no longer drive
+# anything (build/eco_irq/flow/reports/eco_irq_swept.txt); fill is not
+# judged, and the ECO drops it only under the new cells.
+# except, clock tree: the new clock gate, the new leaf buffer beside
+# clkbuf_3_0__f_clk_regs, the 12 new flops, and irq_enable[2:0], which move
+# from their leaves onto the new gate as synthesis of the patched RTL has them.
 [frozen]
 start = "build/flow/pcc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the listed cells are the ECO's own: swept gates of the replaced cones, and the clock pins that the new flops and the new gate add or move"
+except = ["_13054_", "_13039_", "_14857_", "_14209_", "_14206_", "_14622_", "_14621_", "_14856_", "_13023_", "_13035_", "_14205_", "_14208_", "_13038_", "_13041_", "_13053_", "_14204_", "_13025_", "_13037_", "_13040_", "_13052_", "_13034_", "_13049_", "_13051_", "_13029_", "_13048_", "_13050_", "_13032_", "_13036_", "_13045_", "_13031_", "_13044_", "_13028_", "_13047_", "_13027_", "_13042_", "_13046_", "_13026_", "_13030_", "_13043_",
+  "eco_irq_15288_", "eco_irq_clkbuf",
+  "u_core_regs.ctl_done_previous[3]$_SDFF_PN0_", "u_core_regs.ctl_waiting_previous[0]$_SDFF_PN0_", "u_core_regs.ctl_waiting_previous[2]$_SDFF_PN0_", "u_core_regs.ctl_waiting_previous[1]$_SDFF_PN0_", "u_core_regs.ctl_done_previous[0]$_SDFF_PN0_", "u_core_regs.ctl_done_previous[1]$_SDFF_PN0_", "u_core_regs.irq_status[3]$_SDFF_PN0_", "u_core_regs.irq_enable[3]$_SDFFCE_PN0P_", "u_core_regs.irq_status[4]$_SDFF_PN0_", "u_core_regs.irq_enable[4]$_SDFFCE_PN0P_", "u_core_regs.ctl_done_previous[2]$_SDFF_PN0_", "u_core_regs.ctl_waiting_previous[3]$_SDFF_PN0_",
+  "u_core_regs.irq_enable[0]$_SDFFCE_PN0P_", "u_core_regs.irq_enable[1]$_SDFFCE_PN0P_", "u_core_regs.irq_enable[2]$_SDFFCE_PN0P_"]
+reason = "the ECO's own changes: swept gates of the replaced cones; the new gate, leaf buffer and flops, and the three enable registers that synthesis of the patched RTL puts behind the new gate"
 
 # the ECO's own bounds, set from the resynthesized cone before the ECO ran:
 # 148 cells (134 cone cells with the new gate, 12 flops, one leaf buffer)

@@ -1,8 +1,11 @@
 source flow/$::env(LEVEL)/setup.tcl
+if {[info exists ::env(HANDOFF_BUILD)]} {
+  set build $::env(HANDOFF_BUILD)
+}
 read_db $build/final.odb
 design_settings
 set mode $::env(MODE)
-set views build/handoff/$design
+set views [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]/$design
 set block [ord::get_db_block]
 
 # constraints of the mode, written with every port budget resolved to its

@@ -2,7 +2,8 @@ set design $::env(LEVEL)
 set netlist $::env(NETLIST)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $::env(LIB_DIR)
-set views build/handoff/$design
+set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set views $handoff/$design
 set_thread_count $::env(THREADS)
 set failures {}
 
@@ -17,7 +18,8 @@ foreach macro $macros {
 set blocks {}
 if {$design eq "pcc_top"} {
   set blocks pcc_cluster
-  read_lef build/handoff/pcc_cluster/pcc_cluster.lef
+  set block_views [expr {[info exists ::env(HANDOFF_CLUSTER_VIEWS)] ? $::env(HANDOFF_CLUSTER_VIEWS) : "$handoff/pcc_cluster"}]
+  read_lef $block_views/pcc_cluster.lef
 }
 read_lef $views/$design.lef
 
@@ -34,7 +36,7 @@ foreach corner {slow fast typical} {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
   foreach block $blocks {
-    read_liberty -corner $corner build/handoff/$block/${block}_$corner.lib
+    read_liberty -corner $corner $block_views/${block}_$corner.lib
   }
   read_liberty -corner $corner $views/${design}_$corner.lib
 }

@@ -4,6 +4,18 @@ read_db $eco_build/eco_route.odb
 design_settings
 set ::clock_tree_built 1
 
+# the repair's threshold swaps; swapping a master calls the global router,
+# which must have started
+global_route -start_incremental
+set handle [open $eco_build/repair_swaps.txt]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+close $handle
+
 # fill the sites that the new cells left free; the released fillers keep
 # their names
 filler_placement -prefix ECO_IRQ_FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -65,9 +65,11 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of each level |
 | `make final-cluster`, `make abstract-routed-cluster`, `make final-top` | clock tree, routing, repair, fill and GDS; the cluster's timing views, one corner a session |
-| `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, scan flush, flat timing, and the power ratios from the reports of `make power-runs`), on the latest stage built; `CHECK_STAGE=final`, which `make signoff` sets, reads only the final databases and fails when one is missing |
+| `make check-own` | the project's own checks (four-state reset simulation, gating and SLVT share, utilization, clock tree, scan flush, flat timing, and the power ratios from the reports of `make power-runs`), on the latest stage built; `CHECK_STAGE=final`, which `make signoff` sets, reads only the final databases and fails when one is missing. The scripts read `build/flow/LEVEL` unless given other folders (`--top-build`, `--cluster-build` and `--checks-dir`, or `CHECK_TOP_BUILD`, `CHECK_CLUSTER_BUILD` and `CHECK_DIR` for the Tcl scripts) |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then `signoff run` at each level (the cluster while the top is built; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), the three power loads and the own checks |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) from the final databases into `build/handoff/`, each read back once; `doc/integration.rst` describes them |
+| `make scan-segments` | each top chain split into its top and cluster segments (order, flop count, first and last flop), traced through the hand-off netlists of `HANDOFF_DIR` (default `build/handoff`, and a folder without the cluster's views takes those of `build/handoff`) |
+| `make eco-irq-checks`, `make eco-irq-handoff` | the own checks (four-state reset run on the patched RTL, its synthesized top and the ECO's netlist, gating share, utilization, clock tree, scan flush, flat timing) and the top's hand-off views for the completion-interrupt ECO, read from `build/eco_irq/flow` with the released cluster, into `build/eco_irq/checks` and `build/eco_irq/handoff` |
 | `make power-loads` | sign-off's `power` and `ir` for the idle, one-cluster and full-load runs at both levels (`make power-runs`, into `POWER_OUT`), then the table of the three loads with the ratios and the drop at 1.25 times full load (`make check-power`) |
 | `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, in rounds until the extraction after a round meets setup and hold (at most four), each retried after a stop on a pin without access point; part of `make signoff` |
 | `make proof` | the k-induction proof on the top's host arbiter and the cluster's host interface together: at most three queued requests with five credits, and no credit stall while the queue does not stall (SymbiYosys) |
@@ -88,6 +90,7 @@ Closed:
 - the post-route ECO in the chain: slew, setup and hold on extracted parasitics, cells locked, changed nets and their neighbours' routed again, with a committed list of pins whose nets are routed again from the first attempt, kept over the rounds and extended by every pin without access point that a stopped attempt names (on the release build round 3 ran in its first attempt);
 - power and static drop at the idle, one-cluster and full-load runs at both levels on sign-off's basis (`make power-loads`, `runs/power_loads.rst`);
 - the hand-off views of both levels and their read-back (`make handoff`, `runs/handoff.rst`), and the integration notes (`doc/integration.rst`);
+- the split of each scan chain into cluster and top segments, traced with `make scan-segments` through the hand-off netlists of a later build of b695225 with the release build's figures (`runs/handoff.rst`);
 - the make order: the top's floorplan and placement wait for the routed cluster's views, so one `make signoff` places the top on the views it is routed against; with release 1.1's RTL the top then gives the release build's global route exactly (`runs/rebuild_1_1.rst`);
 - the post-route ECO's parasitics: nets that its repair changes are timed on placement estimates (they had been timed with no wire at all), and it runs in rounds until the extraction after a round meets setup and hold; the top's last repair makes threshold swaps only;
 - under `make signoff` every own check reads the final databases and fails when one is missing;
@@ -103,7 +106,6 @@ Open (nothing is pending at release 1.2's sign-off; these are weaknesses and unf
 - the four clock gates that the tree step moves earlier take their clock from a delay buffer's net, and their clock pins read 66.7 to 68.2 ps of slew at TT on the final database of b695225 (read on the first run of that build, in a session of the project's own; the leaf inputs beside them 66.8 and 67.2 ps), because `delaybuf_28_clk` drives them from 50 to 58 um away; sign-off's clock-pin slew counts only the registers' pins (28.8 ps at most);
 - the ECO's estimate of the nets it changes stays optimistic on the long nets of the AXI and store paths (22.8, 13.1 and 4.3 ps between its own count and the extraction after rounds 1 to 3 on the release build), so the top takes three rounds;
 - the repair and final stages read the SDC before the SPEF and so take the port budgets' reference register on estimates: on the release build the repair read -5.4 ps where the last ECO round's extraction read +1.7 ps on the same database, and made 4 threshold swaps that were not needed;
-- the integration notes' split of each scan chain into cluster and top segments was traced on release 1.1's hand-off netlists and not again on the release build (its totals match that build's scan flush);
 - the estimated parasitics were compared with extraction (8.5% more wire capacitance extracted at the top on the earlier build) but not corrected; the pre-route repairs keep margins instead, and the long-net step reads the global route's parasitics;
 - the ECO's committed pin list names one pin; a routed database may stop the router on another pin, which the next attempt then adds (on the release build round 2 stopped once, 11 minutes in, on `u_param_store.rdata[56]` `SE`);
 - no run of the main bench can reach the cluster's microcode-staging mutant, because no sequence at the top's ports reaches it; the cluster-port bench catches it (`runs/bench_second.rst`);
