@@ -237,7 +237,8 @@ The ECO'd top (release 1.3)
 Release 1.3 is the release 1.2 top with the completion interrupts (``IRQ_STATUS[4:3]``, ``IRQ_ENABLE[4:3]``) added as an ECO on its routed database (``make eco-irq``, ``runs/eco_irq.rst``). Ports, pins, outline, the cluster and every placed cell of release 1.2 stay; the figures in this section come from the ECO's build on the rebuild of release 1.2 in ``runs/eco_irq.rst``, and the views are written by ``make eco-irq-handoff`` into ``build/eco_irq/handoff/pcc_top``, timed on the released cluster's views. The rest of these notes holds for both releases.
 
 - The hand-off read-back passes on both netlists. In ``func`` the read-back gives setup +5.2 ps at SS and hold +5.6 ps at FF (release 1.2: +8.0 ps and +8.5 ps), TT +159.4 ps and +8.3 ps. In ``shift`` it gives setup +1,071.3 ps at SS and hold +25.4 ps at FF.
-- Scan: 9 chains of 12,546 flops. The 12 new flops sit in the top segment of one ``clk`` chain, ahead of ``u_core_regs.irq_status[1]``, so that chain has 1,571 flops and its top segment 346 (see the chain table below for the others).
+- Scan: 9 chains of 12,546 flops, flushed through the ECO's netlist. The 12 new flops sit in the top segment of chain 5, ahead of ``u_core_regs.irq_status[1]``, so chain 5 has 1,571 flops and its top segment 346 (traced with ``make scan-segments`` on the ECO's hand-off netlists); every other segment is as in the chain table below.
+- Sign-off: setup +5.2 ps at SS and hold +5.6 ps at FF, register clock-pin slew 58.0 ps at TT (``irq_enable[4:0]`` behind the new gate), port-register skew 47.0 ps at SS; flat timing +1.6 ps setup and +2.7 ps hold.
 - Clocks: the new flops hang on a leaf buffer of their own beside ``clkbuf_3_0__f_clk_regs``, and the new clock gate on that buffer's parent net. No port register moves to another leaf.
 
 Limitations

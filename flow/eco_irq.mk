@@ -43,7 +43,7 @@ $(ECO_IRQ_FLOW)/eco_route.odb: $(TOP_BUILD)/final.odb $(ECO_IRQ)/cones.tcl \
 # the last setup misses, repaired by threshold swaps on the extraction
 $(ECO_IRQ_FLOW)/repair_swaps.txt: $(ECO_IRQ_FLOW)/eco_route.odb flow/pcc_top/eco_irq_repair.tcl
 	$(call run_stage,ECO_BUILD=$(ECO_IRQ_FLOW) $(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_irq_repair.tcl,$(ECO_IRQ_FLOW)/repair.log)
-	@grep "FLW-013[46]" $(ECO_IRQ_FLOW)/repair.log
+	@grep "FLW-013[4689]" $(ECO_IRQ_FLOW)/repair.log
 
 $(ECO_IRQ_FLOW)/final.odb: $(ECO_IRQ_FLOW)/eco_route.odb $(ECO_IRQ_FLOW)/repair_swaps.txt flow/pcc_top/eco_irq_final.tcl
 	$(call run_stage,ECO_BUILD=$(ECO_IRQ_FLOW) $(BACKEND_ENV) $(OPENROAD) flow/pcc_top/eco_irq_final.tcl,$(ECO_IRQ_FLOW)/final.log)

@@ -651,3 +651,39 @@ Each row is one run that reached a stage. Slack is at the slow corner (SS) with 
 The project's own checks and how each was seen to fail are in ``own_checks.rst``.
 
 The top's utilization counts the four partitions and the two store SRAMs; its standard cells fill 10.8% of the core that those leave free.
+   * - release 1.2 rebuilt for the ECO (b695225), cluster and top
+     - sign-off
+     - +10.3 / +8.0
+     - 0 / 0
+     - +10.3 / +8.5
+     - 0
+     - 0
+     - 56.5% / 80.9%
+     - ``eco_irq.rst``
+   * - interrupt ECO on the rebuilt top
+     - ECO placement (estimates for the new nets)
+     - +8.0
+     - 0
+     - +8.5
+     - -
+     - -
+     - 81.0%
+     - ``eco_irq.rst``
+   * - interrupt ECO on the rebuilt top
+     - ECO detailed route, extracted
+     - -0.4
+     - -0.4
+     - +5.6
+     - 0
+     - 0
+     - 81.0%
+     - ``eco_irq.rst``
+   * - interrupt ECO on the rebuilt top
+     - repair (5 threshold swaps), final
+     - +5.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 81.0%
+     - ``eco_irq.rst``

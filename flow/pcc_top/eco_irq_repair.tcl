@@ -33,6 +33,42 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# slew over the limit on a net that the ECO gave new loads: its driver
+# takes the low-threshold flavour of its own master, which keeps outline
+# and pins. the estimates that the ECO repaired on missed the new branch
+# of such a start net (u_apb_regs.reg_addr[3] read 251.6 ps against 250).
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set flavoured 0
+foreach name [slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  set master [[$inst getMaster] getName]
+  set faster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+  if {![string match *_R $master] || $faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
+    utl::warn FLW 137 "eco irq repair: no faster flavour for slew driver $name ($master)"
+    continue
+  }
+  $inst swapMaster $faster
+  incr flavoured
+  utl::info FLW 138 "eco irq repair: slew driver $name from $master to [$faster getName]"
+}
+set remaining [llength [slew_drivers]]
+utl::info FLW 139 "eco irq repair: $flavoured slew drivers swapped, $remaining drivers still over the slew limit"
+
 set handle [open $eco_build/repair_swaps.txt w]
 set swapped 0
 foreach inst [$block getInsts] {

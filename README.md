@@ -4,6 +4,8 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
+**Release 1.3** (tag `v1.3`) adds completion interrupts to the top as a functional ECO on release 1.2's routed database: `IRQ_STATUS[3]` and `[4]` are set when the done or waiting bit of any cluster rises, with enables `IRQ_ENABLE[4:3]`, so that software can sleep through a scoring run instead of polling `CLUSTER_STATUS` (`doc/interface.rst`, interrupts). Release 1.2 stays the frozen design: its RTL, bench and flow are unchanged, and `make signoff` rebuilds and signs it off as before, then builds the ECO (`make eco-irq`) from its `final.odb`. The change is two patches in `eco/irq/` that make applies to a copy; the ECO copies the changed registers' cones from the resynthesized top (12 flops, 134 cells with one new clock gate), sweeps 39 cells of the old cones, places the new cells with every released cell locked and routes the changed nets and their neighbours again (1,482 nets), with its own sign-off configuration `signoff/pcc_top_eco_irq.toml` and a `[frozen]` table. On the rebuilt release 1.2 database (a fresh `make signoff` at b695225 whose `runs/signoff.csv` equals release 1.2's exactly) the ECO ran in 49 minutes on 8 threads and `signoff run signoff/pcc_top_eco_irq.toml` read SIGNOFF PASS (30 checks, `frozen` passing): setup +5.2 ps at SS and hold +5.6 ps at FF in both modes, register clock-pin slew 58.0 ps at TT, port-register skew 47.0 ps at SS; every own check passed on the ECO's database and its hand-off views were built and read back. Its margins are below release 1.2's (+8.0 / +8.5 ps), and 225 existing clock pins read slightly slower (the four moved gates 8.3 ps), because signal nets routed again beside the clock net of `delaybuf_28_clk` added coupling; these are listed under open. The release run on the ECO configuration is in `runs/eco_irq.rst`. The record is `runs/eco_irq.rst`.
+
 **Release 1.2** (tag `v1.2`, commit b695225) is one uninterrupted `make signoff` at that commit in a fresh clone, with an empty build folder and HOME, no specification folder beside it and 8 threads: it rebuilt both levels to GDS, signed them off and ran every own check on the final databases in 4 h 7 min, and `make` exited with status 0 (`runs/release_1_2.rst`). `pcc_cluster` read SIGNOFF PASS (27 checks) and `pcc_top` SIGNOFF PASS (28 checks); `signoff run --release` then passed at both levels (29 and 30 checks, `record` 21 of 21 and 23 of 23 against `runs/signoff.csv`, which that build wrote). Every figure below, in `runs/signoff.csv` and in `doc/integration.rst` comes from that build unless it names another. Nothing is pending.
 
 The flow places the top only on the routed cluster's views, repairs in the post-route ECO in rounds until extraction meets timing (at most four, with the list of pins without access point kept over the rounds), keeps the top's last repair to threshold swaps, and makes every own check under `make signoff` read the final databases. The top's tree moves a clock gate earlier once at most for its late port registers, and a leaf under a gate's first buffer can hand a far register to a sibling leaf. On the release build the top read -58.0 ps at global route, -55.5 ps on extraction after detailed routing, and after three ECO rounds +1.7 ps; sign-off read setup +8.0 ps at SS and hold +8.5 ps at FF.
@@ -14,7 +16,7 @@ Release 1.1 (tag `v1.1`, commit 836ed0d) signed off at both levels, but its data
 
 ## Targets and results
 
-The measured column is the release build of b695225 (release 1.2, `runs/release_1_2.rst`).
+The measured column is the release build of b695225 (release 1.2, `runs/release_1_2.rst`). The ECO'd top's figures are in `runs/eco_irq.rst` and in the integration notes' section on release 1.3.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -72,6 +74,8 @@ The project needs the installed tools `signoff` (the project's sign-off command)
 | `make eco-irq-checks`, `make eco-irq-handoff` | the own checks (four-state reset run on the patched RTL, its synthesized top and the ECO's netlist, gating share, utilization, clock tree, scan flush, flat timing) and the top's hand-off views for the completion-interrupt ECO, read from `build/eco_irq/flow` with the released cluster, into `build/eco_irq/checks` and `build/eco_irq/handoff` |
 | `make power-loads` | sign-off's `power` and `ir` for the idle, one-cluster and full-load runs at both levels (`make power-runs`, into `POWER_OUT`), then the table of the three loads with the ratios and the drop at 1.25 times full load (`make check-power`) |
 | `make eco-top` | the top's post-route repair of slew, setup and hold on extracted parasitics with the changed nets routed again, in rounds until the extraction after a round meets setup and hold (at most four), each retried after a stop on a pin without access point; part of `make signoff` |
+| `make eco-irq`, `make eco-irq-signoff` | the completion-interrupt ECO: the patches of `eco/irq/` applied to a copy in `build/eco_irq/src`, the top resynthesized from it, the changed registers' cones found against the frozen synthesis, and the ECO, repair, final and GDS stages on the released `final.odb` into `build/eco_irq/flow`; then `signoff run signoff/pcc_top_eco_irq.toml`. Part of `make signoff` |
+| `make eco-irq-clock-slew`, `make eco-irq-port-skew` | every clock gate's and register's clock-pin slew at TT before and after the ECO, with its verdict on added and existing pins; the port-register spread on the ECO's placement and extraction |
 | `make proof` | the k-induction proof on the top's host arbiter and the cluster's host interface together: at most three queued requests with five credits, and no credit stall while the queue does not stall (SymbiYosys) |
 
 The release build of b695225 took 4 hours 7 minutes on 8 threads from the first synthesis to the last own check: the cluster to its routed views and GDS 42 minutes, the cluster's sign-off 7 minutes beside the top's floorplan, the top's floorplan to global route 10 minutes, detailed routing 51 minutes, extraction and three ECO rounds 1 hour 52 minutes, repair, final stage and GDS 2 minutes, the top's sign-off 15 minutes, and the own checks and three power loads 17 minutes (`runs/release_1_2.rst`).
@@ -79,6 +83,8 @@ The release build of b695225 took 4 hours 7 minutes on 8 threads from the first 
 ## Closed and open
 
 Closed:
+
+- completion interrupts as an ECO on the routed release 1.2 top (release 1.3): `IRQ_STATUS[4:3]` and `IRQ_ENABLE[4:3]` in the interface, specification and model; the RTL and bench changes as patches in `eco/irq/` (bench run `irq`: rises of done and waiting on each cluster, masking, write-one clear, a rise in the clear's landing cycle, the exact `irq` timing and core resets); the ECO stage on the released database with every released cell locked; its own sign-off configuration with a `[frozen]` table and its own goals, SIGNOFF PASS; own checks and hand-off views of the ECO'd top; the chain split traced on both releases' hand-off netlists (`runs/eco_irq.rst`);
 
 - specification, interface and design review record (D7 and D8 added for the host credit loop); the reference model and its generated cases; the RTL of both levels; the bench (eleven runs, 12.9 s of simulation) and the cluster-port bench, with coverage and mutant bars met at both levels, also in CI;
 - the host credit loop: five credits and a three-entry request queue, proved with `make proof` on the arbiter and the queue together, and an AXI slave that holds a second write beat, so that a write stream moves one host access a cycle (`runs/bench_second.rst`);
@@ -99,6 +105,9 @@ Closed:
 - the untimed scan-flop `SI` pins in shift mode traced: 2,581 of 2,645 at the top and 2,320 of 2,361 in the cluster (release build) sit behind a clock gate whose test enable the shift SDC holds at 1, through which OpenSTA passes no edge; sign-off's shift runs time them (`make shift-untimed`).
 
 Open (nothing is pending at release 1.2's sign-off; these are weaknesses and unfinished work):
+
+- the completion-interrupt ECO (release 1.3) passes sign-off but misses its aim that no existing clock pin gets worse: 225 pins read worse at TT, most by 0.1 to 0.3 ps and the four moved gates by 8.3 ps (66.7 to 68.3 ps on release 1.2, 75.0 to 76.6 ps after), because the ECO routed signal nets again beside the net of `delaybuf_28_clk`; the same coupling takes setup from +8.0 to +5.2 ps at SS and the reset-to-AXI-ready output path from +20.4 to +6.0 ps (`runs/eco_irq.rst`);
+- the ECO's hold at FF is +5.6 ps on its new path into `irq_enable[4]` (release 1.2: +8.5 ps), since its hold check ran on estimates for the new nets, 4 ps optimistic there; flat timing reads +1.6 ps setup and +2.7 ps hold on the same two paths; the five flops behind the new clock gate read 58.0 ps of clock-pin slew against 60 ps;
 
 - the top's global route reads -58.0 ps on the release build against an aim of about -25 ps: the worst class runs from the AXI page register into the store's write data and a clock gate's enable, 893 ps of data with 344 ps lost to the tree (launch behind nine delay buffers and gate `_15149_`), so the ECO still does more than touch up (three rounds, 1 h 52 min);
 - the top's timing moves by tens of picoseconds with small changes to its netlist: its tree clocks some clock gates and the chains' head flops up to 230 ps from the registers they feed, and the west channel's horizontal tracks are nearly full (three cells overflowed on one build), so a change in one block can bring up another class (`runs/rebuild_1_1.rst`);
