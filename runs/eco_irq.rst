@@ -201,6 +201,8 @@ Sign-off
      - 10,222 synthesized
      - 10,296 synthesized
 
+``signoff run signoff/pcc_top_eco_irq.toml --release`` then read SIGNOFF PASS, 31 checks, ``record`` 23 of 23 against the rows that the ``--record`` run wrote to ``runs/signoff.csv``; the rows of ``pcc_cluster`` and ``pcc_top`` there equal release 1.2's.
+
 Three margins fall below release 1.2's, each with its cause:
 
 - Setup at SS falls from +8.0 to +5.2 ps on the enable of gate ``_15150_`` (+18.6 ps on release 1.2). Its launch, ``u_axi_slave.page[0]``, is clocked through ``delaybuf_28_clk``, whose net gained 3.5 fF of coupling from the signal nets that the ECO routed again beside it, so the launch comes 8.2 ps later; two data nets along the path gained 2.5 fF the same way (5.2 ps). The output path from the reset synchronizer to the AXI ready outputs falls from +20.4 to +6.0 ps for the same reason: its reset buffers sit among the new cells.
@@ -239,6 +241,11 @@ Port-register skew
 ------------------
 
 ``make eco-irq-port-skew`` reads the spread of the ``clk`` port registers about their mean at SS. On release 1.2 (``make port-skew``, rebuilt database) it is +21.4 / -20.2 ps about 700.5 ps. On the ECO's placement, on estimates, it reads +39.1 / -20.9 ps about 703.1 ps (the late end ``u_thru_pipe.stage1_valid`` on estimates only), and on the ECO's extraction +25.1 / -19.6 ps about 703.3 ps, late end ``u_axi_slave.ar_addr[5]`` behind the moved gates ``_15144_`` and ``_15145_``, early end ``next_data[99]``. The late side moved by 3.7 ps through the coupling on ``delaybuf_28_clk``'s net. No port register changed leaf, and sign-off's figure moves from 46.7 to 47.0 ps against 62.5 ps.
+
+Checks of the ECO's own scripts
+-------------------------------
+
+Each was seen to fail on a bad input. ``eco_cones.py`` with the two netlists swapped, so that the change removes registers, exits 1 (``FAIL: registers removed by the change: u_core_regs.ctl_done_previous[0] ...``); on its first run it also failed on the three unnamed registers of a recoded state machine, which it now pairs in synthesis order. ``eco_clock_slew.py`` fails on the real ECO (``clock pin slew FAIL``, 225 existing pins worse), listed below. The ECO's route script stops after a second stop on a pin without access point; neither attempt stopped here, so that branch did not run.
 
 What failed, and what is open
 -----------------------------
