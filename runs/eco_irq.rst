@@ -117,6 +117,8 @@ The first sign-off run of that database failed on slew alone: 21 pins of the net
 
 Run time on 8 threads, beside the release build's sign-off and own checks: resynthesis, cone and edits 5 min, detailed routing 40 min, final and GDS 1.5 min; the repair stage, final and GDS, run again after each of the two fixes above, take 2 min 10 s. A run from the start takes about 49 min.
 
+The ECO stage ran once from the released database, and the repair, final and GDS stages then ran again after each of the two fixes; their scripts are those of commit 992570d. One ``make signoff`` from a clean checkout through the ECO has not been run end to end.
+
 Two trial runs on the release build's routed database before its ECO rounds (``route.odb``, the same netlist) decided the clocking. Behind the new leaf buffer the gated enable flops were clocked 30 ps after the registers that feed them, and hold missed by 14.6 ps after routing, so the gate now takes the parent net. And ahead of a register on a gated leaf the chain's last link missed hold by 48 ps, so the new flops now go ahead of a flop of the leaf beside theirs.
 
 .. image:: ../doc/images/pcc_top_eco_irq.png

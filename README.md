@@ -4,7 +4,7 @@ Flageolet-PCC is the perception coprocessor of a mobile application processor, b
 
 ![pcc_top after routing](doc/images/pcc_top_final.png)
 
-**Release 1.3** (tag `v1.3`) adds completion interrupts to the top as a functional ECO on release 1.2's routed database: `IRQ_STATUS[3]` and `[4]` are set when the done or waiting bit of any cluster rises, with enables `IRQ_ENABLE[4:3]`, so that software can sleep through a scoring run instead of polling `CLUSTER_STATUS` (`doc/interface.rst`, interrupts). Release 1.2 stays the frozen design: its RTL, bench and flow are unchanged, and `make signoff` rebuilds and signs it off as before, then builds the ECO (`make eco-irq`) from its `final.odb`. The change is two patches in `eco/irq/` that make applies to a copy; the ECO copies the changed registers' cones from the resynthesized top (12 flops, 134 cells with one new clock gate), sweeps 39 cells of the old cones, places the new cells with every released cell locked and routes the changed nets and their neighbours again (1,482 nets), with its own sign-off configuration `signoff/pcc_top_eco_irq.toml` and a `[frozen]` table. On the rebuilt release 1.2 database (a fresh `make signoff` at b695225 whose `runs/signoff.csv` equals release 1.2's exactly) the ECO ran in 49 minutes on 8 threads and `signoff run signoff/pcc_top_eco_irq.toml` read SIGNOFF PASS (30 checks, `frozen` passing): setup +5.2 ps at SS and hold +5.6 ps at FF in both modes, register clock-pin slew 58.0 ps at TT, port-register skew 47.0 ps at SS; every own check passed on the ECO's database and its hand-off views were built and read back. Its margins are below release 1.2's (+8.0 / +8.5 ps), and 225 existing clock pins read slightly slower (the four moved gates 8.3 ps), because signal nets routed again beside the clock net of `delaybuf_28_clk` added coupling; these are listed under open. `signoff run --release` on the ECO's configuration then passed (31 checks, `record` 23 of 23 against the ECO's rows of `runs/signoff.csv`). The record is `runs/eco_irq.rst`.
+**Release 1.3** (tag `v1.3`) adds completion interrupts to the top as a functional ECO on release 1.2's routed database: `IRQ_STATUS[3]` and `[4]` are set when the done or waiting bit of any cluster rises, with enables `IRQ_ENABLE[4:3]`, so that software can sleep through a scoring run instead of polling `CLUSTER_STATUS` (`doc/interface.rst`, interrupts). Release 1.2 stays the frozen design: its RTL, bench and flow are unchanged, and `make signoff` rebuilds and signs it off as before, then builds the ECO (`make eco-irq`) from its `final.odb`. The change is two patches in `eco/irq/` that make applies to a copy; the ECO copies the changed registers' cones from the resynthesized top (12 flops, 134 cells with one new clock gate), sweeps 39 cells of the old cones, places the new cells with every released cell locked and routes the changed nets and their neighbours again (1,482 nets), with its own sign-off configuration `signoff/pcc_top_eco_irq.toml` and a `[frozen]` table. On the rebuilt release 1.2 database (a fresh `make signoff` at b695225 whose `runs/signoff.csv` equals release 1.2's exactly) the ECO ran in 49 minutes on 8 threads and `signoff run signoff/pcc_top_eco_irq.toml` read SIGNOFF PASS (30 checks, `frozen` passing): setup +5.2 ps at SS and hold +5.6 ps at FF in both modes, register clock-pin slew 58.0 ps at TT, port-register skew 47.0 ps at SS; every own check passed on the ECO's database and its hand-off views were built and read back. Its margins are below release 1.2's (+8.0 / +8.5 ps), and 225 existing clock pins read slightly slower (the four moved gates 8.3 ps), because signal nets routed again beside the clock net of `delaybuf_28_clk` added coupling; these are listed under open. The ECO's figures come from its stages as committed at 992570d (unchanged since), run in steps on that rebuilt database: the ECO stage once, the repair, final and GDS stages again after each of two fixes (a repair stage, then its slew swap); one `make signoff` from a clean checkout through the ECO has not been run end to end. `signoff run --release` on the ECO's configuration then passed (31 checks, `record` 23 of 23 against the ECO's rows of `runs/signoff.csv`). The record is `runs/eco_irq.rst`.
 
 **Release 1.2** (tag `v1.2`, commit b695225) is one uninterrupted `make signoff` at that commit in a fresh clone, with an empty build folder and HOME, no specification folder beside it and 8 threads: it rebuilt both levels to GDS, signed them off and ran every own check on the final databases in 4 h 7 min, and `make` exited with status 0 (`runs/release_1_2.rst`). `pcc_cluster` read SIGNOFF PASS (27 checks) and `pcc_top` SIGNOFF PASS (28 checks); `signoff run --release` then passed at both levels (29 and 30 checks, `record` 21 of 21 and 23 of 23 against `runs/signoff.csv`, which that build wrote). Every figure below, in `runs/signoff.csv` and in `doc/integration.rst` comes from that build unless it names another. Nothing is pending.
 
