@@ -119,13 +119,15 @@ start = "build/eco_irq/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_clock_buf*",
   "clkbuf_0__08132_", "clkbuf_0__08133_", "clkbuf_0__08077_", "clkbuf_0__08089_",
-  "wire4414", "eco_irq_15288_"]
-reason = "the clock ECO's own changes: a repeater beside each of the four ICGx1 gates that drove the root buffers of the store's gated subtrees across the SRAMs, and those root buffers, which it now drives; the pclk trunk buffer wire4414, pulled 9.8 um toward its driver; the interrupt enables' gate, resized from ICGx1 to ICGx2. the other five nets keep their cells and are routed again at twice the width"
+  "delaybuf_28_clk", "_15144_", "_15145_", "_15168_", "_15171_", "clkbuf_leaf_1_clk", "clkbuf_leaf_2_clk",
+  "clkbuf_0_clk_regs", "clkport_0", "clkport_3", "clkport_4", "clkfeed_0", "clkfeed_1", "clkfeed_2", "clkfeed_3",
+  "clkbuf_3_4_0__08134_", "clkbuf_4_8__f__08134_",
+  "wire4412", "wire4413", "wire4414", "wire4415", "eco_irq_15288_"]
+reason = "the clock ECO's own changes. a repeater beside each of the four ICGx1 gates that drove the root buffers of the store's gated subtrees across the SRAMs, and those root buffers, which it now drives. a clone of the delay buffer delaybuf_28_clk, which now drives the four AXI slave clock gates and two leaf buffers, and the delay buffer, made smaller for the loads it keeps. a clone of the register tree's root buffer clkbuf_0_clk_regs, which now drives three port-register buffers and four feed buffers, and the root buffer, made smaller. a clone of clkbuf_3_4_0__08134_, which now drives clkbuf_4_8__f__08134_, and the buffer, made smaller. the clk and pclk trunk buffers wire4412 and wire4414, pulled toward their drivers wire4413 and wire4415, which are made larger; wire4412 also takes the regular threshold. the interrupt enables' gate, resized from ICGx1 to ICGx2"
 
 # the ECO's own bounds, set from its plan before it ran: nine nets with a
-# clock pin over 60 ps on release 1.3's extraction, each given one new or
-# moved driver; one gate resized; up to 40 hold buffers on extraction
-# nine drivers, up to 40 hold buffers, and fill in the sites left by moved cells
+# clock pin over 60 ps on release 1.3's extraction, each given a new driver
+# or a moved one; one gate resized; up to 40 hold buffers on extraction
 [[goal]]
 figure = "cells_added"
 max = 100
@@ -135,12 +137,12 @@ max = 100
 figure = "cells_removed"
 max = 400
 
-# a delay or trunk buffer moved toward its loads, and the resized gate
+# the two pulled trunk buffers, and the resized gate where legalizing moves it
 [[goal]]
 figure = "cells_moved"
 max = 5
 
-# the resized gate and the repair's threshold swaps
+# six resized drivers, the resized gate and the repair's threshold swaps
 [[goal]]
 figure = "cells_resized"
 max = 150

@@ -144,7 +144,9 @@ close $handle
 utl::info FLW 144 "eco clock: [llength $start_pins] clock pins, [dict size $over] nets with a pin over $limit_ps ps at TT"
 
 # sites: each net with a pin over the limit. its far loads, those within
-# 20 um of a pin over the limit, get a driver of their own: a clone of a
+# 20 um of a pin over the limit or nearer to one than to the driver, get a
+# driver of their own (a load 57 um out on the far side, left with the
+# driver, came 13 ps early on a search once the others had gone): a clone of a
 # buffer that also drives near loads, the buffer itself moved where it
 # drives only far loads from a short input, and a repeater behind a clock
 # gate or a long trunk wire.
@@ -172,7 +174,7 @@ dict for {net_name pins} $over {
     foreach point $over_at {
       set closest [expr {min($closest, [distance_um $point $at])}]
     }
-    if {$closest <= 20.0} {
+    if {$closest <= 20.0 || $closest < [distance_um $driver_at $at]} {
       lappend far $iterm
     } else {
       lappend near $iterm
@@ -188,7 +190,8 @@ dict for {net_name pins} $over {
   set far_at [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
   set master [[$driver getMaster] getName]
   set input_net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
-  # options: kind, cell, fraction of the way from the driver to the far loads
+  # options: kind, cell, fraction of the way from the driver to the far
+  # loads, and the driver's own cell ("-" keeps it)
   set options {}
   # behind a clock gate the repeater stands beside the gate, where it has
   # a legal place of its own; on the line to the far load it landed where
@@ -197,30 +200,57 @@ dict for {net_name pins} $over {
   # BUFx2 came about 10 ps late and BUFx3 about 17 ps early.
   if {[string match ICG* $master]} {
     foreach cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L} {
-      lappend options [list repeater $cell 0.0]
+      lappend options [list repeater $cell 0.0 -]
     }
   } else {
     foreach fraction {0.1 0.2 0.3 0.5 0.7} {
-      lappend options [list repeater $master $fraction]
+      lappend options [list repeater $master $fraction -]
     }
   }
+  # a clone takes the far loads, and its size sets their arrival; the
+  # driver, left with the near loads, is made smaller so that theirs stays
+  # too. on the first run a clone of the driver's own size came 7 to 21 ps
+  # early, the near loads the most; on a search over sizes, clones of
+  # BUFx6f and larger came 5 to 25 ps early and BUFx4 10 to 13 ps late.
+  set vt [lindex [split $master _] end]
   if {[string match BUF* $master] && [llength $near] > 0} {
-    foreach fraction {0.2 0.5 0.7} {
-      lappend options [list clone $master $fraction]
+    foreach fraction {0.4 0.7} {
+      foreach cell {BUFx3 BUFx4 BUFx4f BUFx5 BUFx8} {
+        foreach smaller {- BUFx4 BUFx4f BUFx5 BUFx8 BUFx10} {
+          set driver_cell [expr {$smaller eq "-" ? "-" : "${smaller}_ASAP7_75t_$vt"}]
+          lappend options [list clone ${cell}_ASAP7_75t_$vt $fraction $driver_cell]
+        }
+      }
     }
   }
   set feed [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
   if {[string match BUF* $master] && [llength $near] == 0 && $feed ne "NULL"
       && [distance_um $driver_at [centre [$feed getInst]]] < 10.0} {
     foreach fraction {0.4 0.6 0.75 0.9} {
-      lappend options [list move $master $fraction]
+      lappend options [list move $master $fraction -]
     }
   }
-  # a lone far buffer pulled toward the driver drives the rest of the way
+  # a lone far buffer pulled toward the driver drives the rest of the way;
+  # a larger driver takes part of the slew on the longer half, and the
+  # pulled buffer in a slower threshold gives back the time that the
+  # larger driver takes off a trunk
   set pulled [[lindex $far 0] getInst]
   if {[llength $far] == 1 && [string match BUF* [[$pulled getMaster] getName]]} {
-    foreach fraction {0.1 0.2 0.3} {
-      lappend options [list pull [[$pulled getMaster] getName] $fraction]
+    set larger_cells [expr {[string match BUF* $master] ? [list - BUFx12f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] : [list -]}]
+    set pulled_master [[$pulled getMaster] getName]
+    set pulled_cells [list $pulled_master]
+    set slower [dict get {SL L L R R R} [lindex [split $pulled_master _] end]]
+    set slower_master [regsub {_[A-Z]+$} $pulled_master _$slower]
+    if {$slower_master ne $pulled_master && [$::db findMaster $slower_master] ne "NULL"} {
+      lappend pulled_cells $slower_master
+    }
+    foreach fraction {0.03 0.05 0.07 0.1 0.15 0.2} {
+      foreach larger $larger_cells {
+        if {$larger eq $master} continue
+        foreach pulled_cell $pulled_cells {
+          lappend options [list pull $pulled_cell $fraction $larger]
+        }
+      }
     }
   }
   # a far load's arrival is read at its output, where its sinks see it
@@ -254,9 +284,10 @@ dict for {net_name pins} $over {
     $index [plain $net_name] [plain [$driver getName]] $master [llength $far] [llength $near] $farthest [llength $options]]
 }
 
-# a site's change and its undoing; the new cell and net keep one name
+# a site's change and its undoing; the new cell and net keep one name.
+# the cells that the change places or resizes are returned for legalizing.
 proc apply_option {site option} {
-  lassign $option kind cell fraction
+  lassign $option kind cell fraction driver_cell
   lassign [dict get $site driver_at] x0 y0
   lassign [dict get $site far_at] x1 y1
   set master [$::db findMaster $cell]
@@ -268,6 +299,9 @@ proc apply_option {site option} {
     pull {
       set inst [[lindex [dict get $site far] 0] getInst]
       set fraction [expr {1.0 - $fraction}]
+      if {[[$inst getMaster] getName] ne $cell} {
+        $inst swapMaster $master
+      }
     }
     default {
       set inst [odb::dbInst_create $::block $master eco_clock_buf$index]
@@ -289,7 +323,13 @@ proc apply_option {site option} {
   set y [expr {int($y0 + $fraction * ($y1 - $y0))}]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  return $inst
+  set touched [list $inst]
+  if {$driver_cell ne "-"} {
+    set driver [dict get $site driver]
+    $driver swapMaster [$::db findMaster $driver_cell]
+    lappend touched $driver
+  }
+  return $touched
 }
 # legal places for the given cells with every other placed cell locked
 proc legalize {cells} {
@@ -315,6 +355,9 @@ proc undo_option {site option} {
     move - pull {
       set inst [expr {[lindex $option 0] eq "move" ? [dict get $site driver] : [[lindex [dict get $site far] 0] getInst]}]
       lassign [dict get $::before [$inst getName]] master location
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$::db findMaster $master]
+      }
       $inst setLocation {*}$location
     }
     default {
@@ -325,6 +368,12 @@ proc undo_option {site option} {
       odb::dbInst_destroy [$::block findInst eco_clock_buf$index]
       odb::dbNet_destroy [$::block findNet eco_clock_net$index]
     }
+  }
+  if {[lindex $option 3] ne "-"} {
+    set driver [dict get $site driver]
+    lassign [dict get $::before [$driver getName]] master location
+    $driver swapMaster [$::db findMaster $master]
+    $driver setLocation {*}$location
   }
 }
 # pins whose slew a site's change sets: the loads of the site's nets
@@ -373,7 +422,7 @@ set fillers [remove_fill]
 # slew is predicted as its estimate plus the start's extraction less the
 # start's estimate at that pin; a new pin takes its estimate.
 set report [open $eco_build/reports/eco_clock_options.txt w]
-puts $report "site net kind cell fraction worst_pin slew_est_ps slew_predicted_ps arrival_change_latest_ps arrival_change_earliest_ps"
+puts $report "site net kind cell fraction driver_cell worst_pin slew_est_ps slew_predicted_ps arrival_change_latest_ps arrival_change_earliest_ps arrival_change_each_ps"
 set extracted [dict create]
 foreach site $sites {
   dict set extracted [dict get $site index] [lindex [measure $site] 1]
@@ -407,6 +456,14 @@ proc predicted {index slews} {
   return [list $worst_pin $worst_estimate $worst]
 }
 set results [dict create]
+# a watched pin of a clock gate: the gates' arrivals come first in the
+# choice, since the port registers behind them keep their place in the
+# spread only if the gates keep theirs
+proc watched_gate {name} {
+  set slash [string last / $name]
+  set inst [db_find Inst [string range $name 0 [expr {$slash - 1}]]]
+  return [expr {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]}]
+}
 # each option is timed on its legal place: a straight line from a gate to
 # its far load can cross the store SRAMs, and legalizing moved a repeater
 # 14 um back to the gate on a trial
@@ -415,7 +472,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   foreach site $sites {
     set option [lindex [dict get $site options] $round]
     if {$option ne ""} {
-      lappend placed [apply_option $site $option]
+      lappend placed {*}[apply_option $site $option]
     }
   }
   legalize $placed
@@ -428,13 +485,20 @@ for {set round 0} {$round < $rounds} {incr round} {
     lassign [predicted $index $slews] worst_pin estimate prediction
     lassign [dict get $base $index] base_arrivals
     set changes {}
-    foreach arrival $arrivals base_arrival $base_arrivals {
-      lappend changes [expr {$arrival - $base_arrival}]
+    set gate_change 0.0
+    set each {}
+    foreach arrival $arrivals base_arrival $base_arrivals name [dict get $site watch] {
+      set change [expr {$arrival - $base_arrival}]
+      lappend changes $change
+      lappend each [format "%s:%+.1f" $name $change]
+      if {[watched_gate $name]} {
+        set gate_change [expr {max($gate_change, abs($change))}]
+      }
     }
     set changes [lsort -real $changes]
-    dict lappend results $index [list $option $prediction [lindex $changes end] [lindex $changes 0]]
-    puts $report [format "%d %s %s %s %.2f %s %.1f %.1f %+.1f %+.1f" $index [plain [[dict get $site net] getName]] \
-      {*}$option $worst_pin $estimate $prediction [lindex $changes end] [lindex $changes 0]]
+    dict lappend results $index [list $option $prediction [lindex $changes end] [lindex $changes 0] $gate_change]
+    puts $report [format "%d %s %s %s %.2f %s %s %.1f %.1f %+.1f %+.1f %s" $index [plain [[dict get $site net] getName]] \
+      {*}$option $worst_pin $estimate $prediction [lindex $changes end] [lindex $changes 0] [join $each ,]]
   }
   foreach site $sites {
     set option [lindex [dict get $site options] $round]
@@ -445,33 +509,40 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 close $report
 
-# the chosen option of each site: the smallest change of arrival among
-# those whose predicted slew leaves 4 ps to the limit. where none does, or
-# where a buffer drives the net and no option keeps the arrivals within
-# 5 ps, the net keeps its driver and loads and is routed again at twice the
-# width, which the estimates cannot time.
+# the chosen option of each site: among those whose predicted slew leaves
+# a margin (3 ps unless ECO_CLOCK_MARGIN says otherwise) to the limit,
+# first those that keep every watched clock gate's arrival within 3 ps,
+# then the smallest change of arrival at any watched pin. where none does, the net keeps its driver
+# and loads and is routed again under the spacing rule alone. the first
+# run routed such nets at twice the width instead, and the router could not
+# clear the layers' rectangles-only rule where a via's enclosure, narrower
+# than the wide wire, stands out of its end: 102 of its last 110 markers,
+# all on the four wide nets, and no progress over five iterations.
+set margin_ps [expr {[info exists ::env(ECO_CLOCK_MARGIN)] ? $::env(ECO_CLOCK_MARGIN) : 3.0}]
+set gate_tolerance_ps 3.0
 set chosen [dict create]
 set chosen_sites {}
 foreach site $sites {
   set index [dict get $site index]
-  set best [list wide - 0]
+  set best [list reroute - 0 -]
   set best_change 1e9
+  set best_score 1e9
   foreach result [dict get $results $index] {
-    lassign $result option prediction latest earliest
-    if {$prediction > $limit_ps - 4.0} continue
+    lassign $result option prediction latest earliest gate_change
+    if {$prediction > $limit_ps - $margin_ps} continue
     set change [expr {max(abs($latest), abs($earliest))}]
-    if {$change < $best_change} {
+    set score [expr {($gate_change > $gate_tolerance_ps ? 1000.0 : 0.0) + $change}]
+    if {$score < $best_score} {
       set best $option
       set best_change $change
+      set best_score $score
     }
   }
-  set strong [string match BUF* [[[dict get $site driver] getMaster] getName]]
-  if {$best_change == 1e9 || ($strong && $best_change > 5.0)} {
-    set best [list wide - 0]
-    utl::info FLW 146 [format "eco clock: site %d %s is routed again at twice the width; its best option kept arrivals within %.1f ps" \
-      $index [plain [[dict get $site net] getName]] $best_change]
+  if {$best_change == 1e9} {
+    utl::warn FLW 146 [format "eco clock: site %d %s has no option %.1f ps under the limit on prediction; it is routed again under the spacing rule" \
+      $index [plain [[dict get $site net] getName]] $margin_ps]
   } else {
-    utl::info FLW 147 [format "eco clock: site %d %s takes %s %s at %.2f of the way, arrivals within %.1f ps on estimates" \
+    utl::info FLW 147 [format "eco clock: site %d %s takes %s %s at %.2f of the way, driver %s, arrivals within %.1f ps on estimates" \
       $index [plain [[dict get $site net] getName]] {*}$best $best_change]
   }
   dict set chosen $index $best
@@ -484,19 +555,8 @@ global_route -start_incremental
 
 set changed {}
 foreach site $sites {
-  switch [dict get $site kind] {
-    wide continue
-    move {
-      lappend changed [dict get $site driver]
-    }
-    pull {
-      lappend changed [[lindex [dict get $site far] 0] getInst]
-    }
-  }
-  apply_option $site [dict get $chosen [dict get $site index]]
-  if {[dict get $site kind] in {repeater clone}} {
-    lappend changed [$block findInst eco_clock_buf[dict get $site index]]
-  }
+  if {[dict get $site kind] eq "reroute"} continue
+  lappend changed {*}[apply_option $site [dict get $chosen [dict get $site index]]]
 }
 
 # the interrupt enables' gate drives its flops from a larger cell
@@ -520,7 +580,7 @@ foreach site $sites {
   lassign [dict get $base $index] base_arrivals
   lassign [measure $site] arrivals slews
   lassign [predicted $index $slews] worst_pin estimate prediction
-  puts $handle [format "site %d %s %s %s at %.2f, worst TT slew %.1f ps at %s on estimates, %.1f predicted" $index \
+  puts $handle [format "site %d %s %s %s at %.2f, driver %s, worst TT slew %.1f ps at %s on estimates, %.1f predicted" $index \
     [plain [[dict get $site net] getName]] {*}[dict get $chosen $index] $estimate $worst_pin $prediction]
   foreach name [dict get $site watch] arrival $arrivals base_arrival $base_arrivals {
     puts $handle [format "  %s SS arrival %+.1f ps on estimates" $name [expr {$arrival - $base_arrival}]]
@@ -575,10 +635,6 @@ create_ndr -name CLOCK_SPACING \
   -width {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set spacing_rule [$block findNonDefaultRule CLOCK_SPACING]
-create_ndr -name CLOCK_WIDE \
-  -width {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set wide_rule [$block findNonDefaultRule CLOCK_WIDE]
 set spaced {}
 set handle [open $::env(ECO_CLOCK_BESIDE)]
 foreach line [split [read $handle] \n] {
@@ -620,22 +676,15 @@ foreach net [$block getNets] {
     lappend spaced $net
   }
 }
-set widened [dict create]
+# every site's net is routed again under the rule, whatever its option
 foreach site $sites {
-  if {[dict get $site kind] eq "wide"} {
-    route_again [dict get $site net]
-    dict set widened [[dict get $site net] getName] 1
-    lappend spaced [dict get $site net]
-  }
+  route_again [dict get $site net]
+  lappend spaced [dict get $site net]
 }
 set spaced [lsort -unique $spaced]
 set handle [open $eco_build/reports/eco_clock_spaced.txt w]
 foreach net $spaced {
-  if {[dict exists $widened [$net getName]]} {
-    $net setNonDefaultRule $wide_rule
-  } else {
-    $net setNonDefaultRule $spacing_rule
-  }
+  $net setNonDefaultRule $spacing_rule
   puts $handle [plain [$net getName]]
 }
 close $handle
@@ -707,6 +756,10 @@ foreach site $sites {
       set output [[[lindex [dict get $site far] 0] getInst] getFirstOutput]
       puts $handle [plain [[$output getNet] getName]]
     }
+  }
+  # a resized driver loads its input net differently
+  if {[lindex [dict get $chosen [dict get $site index]] 3] ne "-" && [dict get $site kind] ne "clone"} {
+    puts $handle [plain [[dict get $site input_net] getName]]
   }
 }
 foreach pin {CLK GCLK} {
