@@ -54,7 +54,8 @@ build/signoff/pcc_top/report.json: $(TOP_BUILD)/final.gds build/signoff/pcc_clus
 # a failed sign-off run still leaves the own checks to run. once the frozen
 # top is built, its sign-off, own checks and power loads run beside the two
 # ECOs; the interrupt ECO's sign-off and checks run beside the clock ECO,
-# and the shipped top is judged last.
+# and the shipped top's sign-off, own checks and reports run side by side
+# last.
 .PHONY: signoff-frozen signoff-eco signoff-eco-irq
 signoff:
 	$(MAKE) -j2 build/signoff/pcc_cluster/report.json $(TOP_BUILD)/final.gds; built=$$?; \
@@ -70,9 +71,8 @@ signoff-frozen:
 signoff-eco:
 	$(MAKE) eco-irq; built=$$?; \
 	  $(MAKE) -k -j2 signoff-eco-irq eco-clock; irq=$$?; \
-	  $(MAKE) eco-clock-signoff; judged=$$?; \
-	  $(MAKE) -k eco-clock-checks eco-clock-handoff eco-clock-spacing eco-clock-clock-slew eco-clock-port-skew sram-enables; \
-	  checked=$$?; exit $$((built || irq || judged || checked))
+	  $(MAKE) -k -j3 eco-clock-signoff eco-clock-checks eco-clock-handoff eco-clock-spacing eco-clock-clock-slew \
+	    eco-clock-port-skew eco-clock-gates sram-enables; judged=$$?; exit $$((built || irq || judged))
 
 signoff-eco-irq:
 	$(MAKE) eco-irq-signoff; judged=$$?; $(MAKE) -k eco-irq-checks; checked=$$?; exit $$((judged || checked))
