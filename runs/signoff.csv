@@ -39,6 +39,27 @@ pcc_top,setup_slack_ns,0.007976
 pcc_top,synth_cells,10222
 pcc_top,timed_endpoints,12945
 pcc_top,wire_length_um,319752
+pcc_top_eco_clock,bench_cycles,54650
+pcc_top_eco_clock,bench_fma_units,2
+pcc_top_eco_clock,bench_host_accesses_per_cycle,1
+pcc_top_eco_clock,bench_power_from_ns,16591
+pcc_top_eco_clock,bench_power_to_ns,62806
+pcc_top_eco_clock,bench_reload_cycles,544
+pcc_top_eco_clock,bench_score_cycles,39.28
+pcc_top_eco_clock,cell_area_um2,2883.09
+pcc_top_eco_clock,core_area_um2,89515.1
+pcc_top_eco_clock,die_area_um2,90120.3
+pcc_top_eco_clock,excepted_endpoints,890
+pcc_top_eco_clock,exceptions,16
+pcc_top_eco_clock,hold_slack_ns,0.010832
+pcc_top_eco_clock,max_delays_ns,5.25
+pcc_top_eco_clock,period_ns,1.25
+pcc_top_eco_clock,power_mw,118.513
+pcc_top_eco_clock,score_cycles_per_fma_pair,39.28
+pcc_top_eco_clock,setup_slack_ns,0.00325
+pcc_top_eco_clock,synth_cells,10296
+pcc_top_eco_clock,timed_endpoints,12996
+pcc_top_eco_clock,wire_length_um,322595
 pcc_top_eco_irq,bench_cycles,54650
 pcc_top_eco_irq,bench_fma_units,2
 pcc_top_eco_irq,bench_host_accesses_per_cycle,1

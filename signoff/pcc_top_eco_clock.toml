@@ -121,9 +121,9 @@ except = ["eco_clock_buf*",
   "clkbuf_0__08132_", "clkbuf_0__08133_", "clkbuf_0__08077_", "clkbuf_0__08089_",
   "delaybuf_28_clk", "_15144_", "_15145_", "_15168_", "_15171_", "clkbuf_leaf_1_clk", "clkbuf_leaf_2_clk",
   "clkbuf_0_clk_regs", "clkport_0", "clkport_3", "clkport_4", "clkfeed_0", "clkfeed_1", "clkfeed_2", "clkfeed_3",
-  "clkbuf_3_4_0__08134_", "clkbuf_4_8__f__08134_",
+  "clkbuf_3_4_0__08134_",
   "wire4412", "wire4413", "wire4414", "wire4415", "eco_irq_15288_"]
-reason = "the clock ECO's own changes. a repeater beside each of the four ICGx1 gates that drove the root buffers of the store's gated subtrees across the SRAMs, and those root buffers, which it now drives. a clone of the delay buffer delaybuf_28_clk, which now drives the four AXI slave clock gates and two leaf buffers, and the delay buffer, made smaller for the loads it keeps. a clone of the register tree's root buffer clkbuf_0_clk_regs, which now drives three port-register buffers and four feed buffers, and the root buffer, made smaller. a clone of clkbuf_3_4_0__08134_, which now drives clkbuf_4_8__f__08134_, and the buffer, made smaller. the clk and pclk trunk buffers wire4412 and wire4414, pulled toward their drivers wire4413 and wire4415, which are made larger; wire4412 also takes the regular threshold. the interrupt enables' gate, resized from ICGx1 to ICGx2"
+reason = "the clock ECO's own changes. a repeater beside each of the four ICGx1 gates that drove the root buffers of the store's gated subtrees across the SRAMs, and those root buffers, which it now drives. a clone of the delay buffer delaybuf_28_clk, which now drives the four AXI slave clock gates and two leaf buffers, and the delay buffer, made smaller for the loads it keeps. a clone of the register tree's root buffer clkbuf_0_clk_regs, which now drives three port-register buffers and four feed buffers, and the root buffer, made smaller. a clone of clkbuf_3_4_0__08134_, which now drives clkbuf_4_8__f__08134_ (which sign-off does not count as changed), and the buffer, made smaller. the clk and pclk trunk buffers wire4412 and wire4414, pulled toward their drivers wire4413 and wire4415, which are made larger; wire4412 also takes the regular threshold. the interrupt enables' gate, resized from ICGx1 to ICGx2"
 
 # the ECO's own bounds, set from its plan before it ran: nine nets with a
 # clock pin over 60 ps on release 1.3's extraction, each given a new driver

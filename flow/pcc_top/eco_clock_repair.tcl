@@ -145,10 +145,31 @@ puts $handle [join [lsort [dict keys $rerouted]] \n]
 close $handle
 utl::info FLW 166 "eco clock repair: $inserted hold buffers, [dict size $rerouted] nets to route"
 global_route -end_incremental
-if {$inserted > 0} {
+# signal nets with two or more pins and no wire: those destroyed above, and
+# those of the swapped cells, whose wires the incremental global route takes
+# off. on the first run the route was skipped with no hold buffer, and
+# sign-off found 21 nets open (the 2 of the pin list and 19 of the swaps).
+proc unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set unrouted [unrouted_nets]
+utl::info FLW 167 "eco clock repair: [llength $unrouted] nets without wires after the global route"
+if {[llength $unrouted] > 0} {
   file delete $eco_build/reports/eco_clock_repair_drc.rpt
   detailed_route -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1 \
     -output_drc $eco_build/reports/eco_clock_repair_drc.rpt
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    utl::error FLW 168 "eco clock repair: [llength $unrouted] nets still without wires: [lrange $unrouted 0 9]"
+  }
 } else {
   file copy -force $eco_build/reports/eco_clock_drc.rpt $eco_build/reports/eco_clock_repair_drc.rpt
 }
