@@ -30,16 +30,23 @@ Flageolet-PCC is released as tagged builds of ``pcc_top`` with its cluster. Each
    * - 1.3
      - ``v1.3``
      - ``04a7546``
-     - Completion interrupts (``IRQ_STATUS[4:3]``, ``IRQ_ENABLE[4:3]``) as a functional ECO on release 1.2's routed top, with release 1.2's cluster. This is the shipped database.
-     - ``eco_irq.rst``
+     - Completion interrupts (``IRQ_STATUS[4:3]``, ``IRQ_ENABLE[4:3]``) as a functional ECO on release 1.2's routed top, with release 1.2's cluster.
+     - ``eco_irq.rst``, ``rebuild_1_3.rst``
+   * - 1.4
+     - none yet
+     - ``5b75223`` (stages built in steps)
+     - A clock ECO on release 1.3's routed top: clones, repeaters and pulled trunk buffers bring every clock pin within 60 ps at TT, and a spacing rule keeps signal wires off the clock nets. This is the shipped database. Its clean ``make signoff`` has not run, so it has no tag.
+     - ``eco_clock.rst``
 
-Release 1.2 stays the frozen design. Its RTL, bench and flow are unchanged by release 1.3, and ``make signoff`` rebuilds it and then builds the ECO (``make eco-irq``) from its ``final.odb``. The ECO's RTL and bench changes are the two patches in ``eco/irq/``, which make applies to a copy, and the ECO has its own sign-off configuration (``signoff/pcc_top_eco_irq.toml``) with a ``[frozen]`` table. A clock ECO for release 1.4 is being built on release 1.3's top and is not shipped.
+Release 1.2 stays the frozen design. Its RTL, bench and flow are unchanged by release 1.3, and ``make signoff`` rebuilds it and then builds the ECO (``make eco-irq``) from its ``final.odb``. The ECO's RTL and bench changes are the two patches in ``eco/irq/``, which make applies to a copy, and the ECO has its own sign-off configuration (``signoff/pcc_top_eco_irq.toml``) with a ``[frozen]`` table. Release 1.4 keeps release 1.3's logic and builds the clock ECO (``make eco-clock``) from release 1.3's ``final.odb`` into its own folder, with its own configuration (``signoff/pcc_top_eco_clock.toml``).
 
 The RTL was frozen at commit ``b9a0649``. Three changes followed, each with its reason in the design review record. Release 1.0 already has the host credit loop with five credits and a three-entry request queue (``253339d``, D7 and D8) and the AXI slave's second write beat (``91f0d3b``). Release 1.2 adds the rewritten write-beat end (``dca7872``, D9).
 
 Closed
 ------
 
+- The shipped top's clock pins, all within 60 ps at TT by the project's clock check (worst 59.93 ps, against 83.97 ps on release 1.3), with the four AXI gates re-driven from a clone and their outputs' arrivals kept within 0.3 ps, signal wires kept off the clock nets by a spacing rule, the interrupt enables' gate resized, and hold back to +10.8 ps; the clock check and clock-pin report seen failing on release 1.3's top; SRAM enables measured in the three power windows (``eco_clock.rst``, ``clock_pin_slew.rst``, ``sram_enables.rst``).
+- Release 1.3 rebuilt by one clean ``make signoff`` with every recorded figure unchanged (``rebuild_1_3.rst``).
 - The completion interrupts as an ECO on the routed release 1.2 top, with the interface, specification and model, the RTL and bench patches (bench run ``irq``), the ECO stage with every released cell locked, its own sign-off configuration, own checks, hand-off views and chain trace (``eco_irq.rst``).
 - The SRAM chip enables, held low except on an access in the three power windows (``sram_enables.rst``).
 - Release 1.2's clean build, its sign-off and release runs at both levels, and its own checks on the final databases (``release_1_2.rst``).

@@ -687,3 +687,39 @@ The top's utilization counts the four partitions and the two store SRAMs; its st
      - 0
      - 81.0%
      - ``eco_irq.rst``
+   * - clock ECO on rebuilt release 1.3 top, wide wires (d80be94)
+     - ECO detailed route, not converged (110 markers after 13 iterations)
+     - -
+     - -
+     - -
+     - 0
+     - 110
+     - 81.0%
+     - ``eco_clock.rst``
+   * - clock ECO on rebuilt release 1.3 top (899b9eb)
+     - ECO detailed route, extracted
+     - -8.5
+     - -
+     - +10.8
+     - 0
+     - 0
+     - 81.0%
+     - ``eco_clock.rst``
+   * - clock ECO, repair without route (899b9eb)
+     - final (21 nets open, sign-off FAIL)
+     - +14.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 81.0%
+     - ``eco_clock.rst``
+   * - clock ECO, repair routed (5b75223)
+     - final, sign-off (PASS), the shipped top
+     - +3.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 81.0%
+     - ``eco_clock.rst``
