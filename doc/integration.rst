@@ -1,7 +1,7 @@
 Flageolet-PCC integration notes
 ===============================
 
-Flageolet-PCC is delivered to the chip as one hard block, ``pcc_top``, placed once. The shipped database is that of release 1.3, the routed top of release 1.2's frozen build (commit b695225) with the completion-interrupt ECO (``make eco-irq``) and release 1.2's cluster. Where the ECO changed a figure, these notes give the shipped top's figure from the ECO's build on a rebuild of b695225 (``runs/eco_irq.rst``) and say so. Every other figure comes from the release build of b695225 (``runs/release_1_2.rst``, hand-off figures from ``runs/handoff.rst``), from which the ECO started, and was not measured again on the shipped top.
+Flageolet-PCC is delivered to the chip as one hard block, ``pcc_top``, placed once. The shipped database is that of release 1.4: the routed top of release 1.2's frozen build (commit b695225) with the completion-interrupt ECO (``make eco-irq``, release 1.3) and the clock ECO (``make eco-clock``), and release 1.2's cluster. Where an ECO changed a figure, these notes give the shipped top's figure from the clock ECO's build at commit 5b75223 on a clean rebuild of release 1.3 (``runs/eco_clock.rst``) and say so; release 1.4 has not yet been built by one clean ``make signoff``. Every other figure comes from the release build of b695225 (``runs/release_1_2.rst``, hand-off figures from ``runs/handoff.rst``), from which the ECO started, and was not measured again on the shipped top.
 
 The block already contains its four clusters (``pcc_cluster``, placed as ``u_cluster0`` to ``u_cluster3``) and its two parameter-store SRAMs, so the chip sees a single abstract, a single timing model per corner and a single layout. The cluster views are delivered beside the top's for the top's own netlist and for checks that descend into the block. The ports, registers and protocols are given in the interface document and the clocking and reset rules in the specification. This document gives what the chip needs to place, power, route, clock, constrain and test the block.
 
@@ -40,7 +40,7 @@ The block is a rectangle of 362.016 x 248.940 um (1.45:1, class ``BLOCK``), with
      - full height, see below
      - 57 and 58 shapes
 
-The ECO changed no port, pin, pin order or outline, as sign-off's ``frozen`` check shows on the shipped top (``runs/eco_irq.rst``), so the pins above hold for release 1.3. The west pins are centred on the die's horizontal centre line (124.47 um), level with the channel between the west clusters through which their wires run to the spine. The through-bus pins lie inside the spine, above and below the two through-bus stages. Pins stand at least two routing tracks apart. Their order was chosen by the pin placer to shorten the wires inside the block, so the bits of a bus are not in index order along the edge (the abstract gives every position). The chip must route to the pins where they are and must not move them, because the port budgets below were met with these positions.
+Neither ECO changed a port, pin, pin order or outline, as sign-off's ``frozen`` check shows on each (``runs/eco_irq.rst``, ``runs/eco_clock.rst``), so the pins above hold for the shipped top. The west pins are centred on the die's horizontal centre line (124.47 um), level with the channel between the west clusters through which their wires run to the spine. The through-bus pins lie inside the spine, above and below the two through-bus stages. Pins stand at least two routing tracks apart. Their order was chosen by the pin placer to shorten the wires inside the block, so the bits of a bus are not in index order along the edge (the abstract gives every position). The chip must route to the pins where they are and must not move them, because the port budgets below were met with these positions.
 
 Power and bumps
 ---------------
@@ -96,13 +96,13 @@ Clocks
      - 10 ns
      - SS 237.7 to 278.1 ps, TT 179.2 to 209.2 ps, FF 144.1 to 167.9 ps
 
-``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 247.7 to 381.5 ps at SS (182.3 to 273.5 ps at TT, 143.2 to 209.9 ps at FF) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. The insertion delays were read on release 1.2's hand-off views and were not recorded for the shipped top's. On the shipped top the project's clock check (``make eco-irq-checks``) reads a latency of at most 837.1 ps at SS and 471.4 ps at FF on the final database and its extraction (release 1.2: 831.1 ps and 465.7 ps). The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
+``clk`` and ``pclk`` are asynchronous to each other. ``clk`` feeds one tree inside the block from a root near the die centre to the four cluster clock pins and the top's own registers. The earliest sinks in the table are the clusters' clock pins, behind which each cluster adds 247.7 to 381.5 ps at SS (182.3 to 273.5 ps at TT, 143.2 to 209.9 ps at FF) of its own, so the spread in the table is not skew between launching and capturing registers. The figures have no driver on the clock pins. The insertion delays were read on release 1.2's hand-off views and were not recorded for the shipped top's. On the shipped top the project's clock check (``make eco-clock-checks``) reads a latency of at most 820.3 ps at SS and 456.1 ps at FF on the final database and its extraction (release 1.3: 837.1 ps and 471.4 ps; release 1.2: 831.1 ps and 465.7 ps). The timing models carry the insertion delay as their clock-tree arcs, and their setup, hold and clock-to-output arcs count from the ``clk`` and ``pclk`` pins. The chip balances its tree at these pins with the models.
 
-The ECO hangs its 10 new free-running flops on a leaf buffer of their own (``eco_irq_clkbuf``) beside ``clkbuf_3_0__f_clk_regs``, and its new clock gate, which clocks ``irq_enable[4:0]``, on that leaf's parent net. No port register changed leaf.
+The interrupt ECO hangs its 10 new free-running flops on a leaf buffer of their own (``eco_irq_clkbuf``) beside ``clkbuf_3_0__f_clk_regs``, and its new clock gate, which clocks ``irq_enable[4:0]``, on that leaf's parent net. No port register changed leaf. The clock ECO re-drove nine clock nets without moving a register: a clone of ``delaybuf_28_clk`` drives the four AXI slave gates and two leaves, a clone of the register tree's root drives three port-register buffers and four feeds, a repeater stands beside each of four store gates, and the ``clk`` and ``pclk`` trunk buffers were pulled toward their drivers (``runs/eco_clock.rst``). Clock nets beside the interrupt ECO's rerouted nets carry a rule of twice the minimum spacing on M4 to M7.
 
 The port budgets count from the arrival of the clock at the register of the block nearest the mean arrival of the top's own registers, which the hand-off SDC names with ``-reference_pin`` in ``func``. On release 1.2's views these are ``u_thru_pipe.stage1_valid`` for ``clk`` and ``u_apb_regs.apb_prdata[8]`` for ``pclk``, and the shipped top's reference registers were not recorded. That register is found on the extracted parasitics, as the flow's ECO rounds and sign-off find it, so the hand-off SDC reads the same worst slack as sign-off. The repair and final stages of the frozen build read the SDC before the parasitics and take the register on estimates, so they read less slack on the same database (release 1.2: +5.7 ps against +8.0 ps at sign-off). The ECO's repair stage reads the SDC on the extraction, and its final stage reads the sign-off figure.
 
-Port-register skew of ``clk`` at sign-off on the shipped top (``runs/eco_irq.rst``):
+Port-register skew of ``clk`` at sign-off on the shipped top (``runs/eco_clock.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +113,11 @@ Port-register skew of ``clk`` at sign-off on the shipped top (``runs/eco_irq.rst
      - TT
      - FF
    * - largest distance of a port register from the mean (limit 62.5 ps)
-     - 47.0 ps
-     - 31.4 ps
-     - 22.5 ps
+     - 49.2 ps
+     - 33.2 ps
+     - 24.2 ps
 
-By the project's report on the ECO's extraction (``make eco-irq-port-skew``) the port registers stand +25.1 / -19.6 ps about a mean of 703.3 ps at SS. The late end is ``u_axi_slave.ar_addr[5]``, behind the clock gates ``_15144_`` and ``_15145_`` that the tree step moved earlier, and the early end ``u_axi_slave.next_data[99]``. The ECO moved the late side by 3.7 ps through the coupling that it added on the clock net of ``delaybuf_28_clk``.
+By the project's report (``make eco-clock-port-skew``) the port registers stand +46.1 / -24.5 ps about a mean of 705.5 ps at SS on the shipped top, against +25.1 / -19.6 ps about 703.3 ps on release 1.3. The late end is now ``u_thru_pipe.stage1_valid``, behind the clone of the register tree's root, and the early end stays ``u_axi_slave.next_data[99]``.
 
 Timing budgets
 --------------
@@ -168,7 +168,7 @@ Crossings between ``clk`` and ``pclk`` inside the block are bounded at 1.25 ns w
 
 The timing models are written in ``func``. In ``shift`` the chip times the block with the netlist, the SPEF and the ``shift`` SDC.
 
-The ECO lowered the top's margins. Signal nets that it routed again beside the clock net of ``delaybuf_28_clk`` added coupling there, and its new hold path into ``irq_enable[4]`` was checked on estimates (``runs/eco_irq.rst``). Margins on the worst paths:
+The interrupt ECO lowered the top's margins through coupling on the clock net of ``delaybuf_28_clk``. The clock ECO brought hold back above release 1.2's and register-to-register setup above it, and lowered the reset-to-AXI-ready output, whose launch register it clocks 12.3 ps later (``runs/eco_clock.rst``). Margins on the worst paths:
 
 .. list-table::
    :header-rows: 1
@@ -179,19 +179,19 @@ The ECO lowered the top's margins. Signal nets that it routed again beside the c
      - release 1.2
      - source
    * - setup at SS, ``func``, sign-off and hand-off SDC
-     - +5.2 ps
+     - +3.3 ps (the reset-to-AXI-ready output), register paths +13.9 ps
      - +8.0 ps
      - sign-off, hand-off
    * - hold at FF, ``func``, sign-off and hand-off SDC
-     - +5.6 ps
+     - +10.8 ps
      - +8.5 ps
      - sign-off, hand-off
    * - output setup at SS, ``func``, reset to the AXI ready outputs
-     - +6.0 ps
+     - +3.3 ps (release 1.3: +6.0 ps)
      - +20.4 ps
      - sign-off
    * - setup at SS and hold at FF, ``shift``
-     - +970.6 ps, +5.6 ps
+     - +970.6 ps, +10.8 ps
      - +970.8 ps, +8.5 ps
      - sign-off
    * - setup at SS and hold at FF, ``shift``, hand-off read-back
@@ -199,9 +199,9 @@ The ECO lowered the top's margins. Signal nets that it routed again beside the c
      - +1,071.5 ps, +25.1 ps
      - hand-off
    * - flat timing across both levels, ``func`` setup at SS and hold at FF
-     - +1.6 ps, +2.7 ps
+     - +0.2 ps, +9.0 ps
      - +8.0 ps, +8.5 ps
-     - ``make eco-irq-checks``, ``make check-flat``
+     - ``make eco-clock-checks``, ``make check-flat``
 
 Resets
 ------
@@ -231,7 +231,7 @@ Interrupt
 Scan
 ----
 
-Full scan uses mux-D flops. The block has nine chains. On the shipped top the chains were flushed through the ECO's netlist with the released cluster (``make eco-irq-checks``): 9 chains, 12,546 scan flops, the longest 1,571, with none of the 30 SRAMs enabled or changed. The ECO stitched its 12 new flops into the top segment of chain 5, ahead of ``u_core_regs.irq_status[1]``, and left every chain's head and tail and every other segment as in release 1.2. The split of each chain into cluster and top segments was traced with ``make scan-segments``, which also names the first and last flop of each segment, through the shipped top's hand-off netlists and through those of release 1.2 (``runs/eco_irq.rst``, ``runs/handoff.rst``).
+Full scan uses mux-D flops. The block has nine chains. On the shipped top the chains were flushed through its final netlist with the released cluster (``make eco-clock-checks``): 9 chains, 12,546 scan flops, the longest 1,571, with none of the 30 SRAMs enabled or changed. The interrupt ECO stitched its 12 new flops into the top segment of chain 5, ahead of ``u_core_regs.irq_status[1]``, and left every chain's head and tail and every other segment as in release 1.2. The split of each chain into cluster and top segments was traced with ``make scan-segments``, which also names the first and last flop of each segment, through the shipped top's hand-off netlists and through those of release 1.2 (``runs/eco_irq.rst``, ``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ The camera-to-display bus crosses the block from north to south in exactly two `
 Views
 -----
 
-``make handoff`` writes every view of both levels from the final databases and then reads each one back. The shipped top's views are written the same way by ``make eco-irq-handoff`` into ``build/eco_irq/handoff/pcc_top``, timed on the released cluster's views, and the cluster's come from ``make handoff``. None of them is committed.
+``make handoff`` writes every view of both levels from the final databases and then reads each one back. The shipped top's views are written the same way by ``make eco-clock-handoff`` into ``build/eco_clock/handoff/pcc_top``, timed on the released cluster's views, and the cluster's come from ``make handoff``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -291,17 +291,16 @@ Views
      - ``build/handoff/LEVEL/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``write_sdc`` after reading the mode's constraints on the final database
 
-The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner. The written SDC has every port budget resolved to its reference register and no longer needs the sign-off tool's helper that the project's constraints source. The shipped top's read-back passes for the GDS, the logic netlist and the LVS netlist, with the margins given under the timing budgets (``runs/eco_irq.rst``).
+The kit's extraction rules hold one RC corner, so one SPEF serves every timing corner. The written SDC has every port budget resolved to its reference register and no longer needs the sign-off tool's helper that the project's constraints source. The shipped top's read-back passes for the GDS, the logic netlist and the LVS netlist, with the margins given under the timing budgets (``runs/eco_clock.rst``).
 
 Limitations
 -----------
 
-The shipped database is not signed off. ``signoff run`` passes on the shipped top and on the cluster, but the project's clock check finds clock pins over the specification's 60 ps at TT, which stand in ``signoff/pending``:
+The shipped database is not signed off. ``signoff run`` passes on the shipped top and on the cluster, and the project's clock check finds every clock pin of the shipped top within 60 ps at TT (worst 59.93 ps, ``clkbuf_0_clk/A``, the input of the ``clk`` root buffer), but these stand open:
 
-- On the shipped top 16 clock pins are over, the worst at 84.0 ps (``clkbuf_0__08132_/A``) and the four AXI clock gates that the tree step moved earlier (``_15144_``, ``_15145_``, ``_15168_``, ``_15171_``) at 75.0 to 76.6 ps. Release 1.2's top has the same 16 pins over. Sign-off's clock-pin slew counts registers' pins only, which read at most 58.0 ps on the shipped top (``irq_enable[4:0]`` behind the ECO's clock gate). The clock ECO of release 1.4 is to close these pins and is not shipped.
-- In the cluster the input of the root clock buffer (``clkbuf_0_clk/A``) reads 61.9 ps on its own final database. In flat timing of the shipped top, where the top's leaf buffers drive the clusters' ``clk`` pins, the same pin reads 71.2, 66.4, 73.6 and 56.9 ps in ``u_cluster0`` to ``u_cluster3``.
-
-The shipped top's figures come from its stages run in steps on the rebuilt release 1.2 top, and one ``make signoff`` from a clean checkout through the ECO has not run (``runs/eco_irq.rst``).
+- In the cluster the input of the root clock buffer (``clkbuf_0_clk/A``) reads 61.9 ps on its own final database (``signoff/pending``, ``clock_pin_slew_cluster``). In flat timing of release 1.3's top, where the top's leaf buffers drive the clusters' ``clk`` pins, the same pin read 71.2, 66.4, 73.6 and 56.9 ps in ``u_cluster0`` to ``u_cluster3``; it was not read again on the shipped top.
+- Setup at SS is +3.3 ps on the reset-to-AXI-ready output and flat timing +0.2 ps in ``func``, so a chip that times the block flat has almost no setup margin on that path.
+- The shipped top's figures come from its stages run in steps on the clean rebuild of release 1.3, and one ``make signoff`` from a clean checkout through both ECOs has not run (``runs/eco_clock.rst``).
 
 Further limits of the views:
 
