@@ -77,11 +77,11 @@ The ECO ran once at commit ``5573481``'s stages (8 threads) on release 1.3's top
      - ICGx1 to ICGx2, moved one site
      - 
 
-The stage added 4 cells, moved or resized 2, took 20 fillers out from under them (461,276 back in place), put the rule on 329 clock nets and routed 1,266 nets again. Its detailed route started at 09:13. The first iteration ended with 17,965 markers (the frozen flow's first round, with 2,089 nets, ended with 5,038), the second with about 11,000, and the third was running at 10:24, about 25 minutes an iteration. The route did not finish in that session.
+The stage added 4 cells, moved or resized 2, took 20 fillers out from under them (461,276 back in place), put the rule on 329 clock nets and routed 1,266 nets again. Its detailed route started at 09:13. The first iteration ended with 17,965 markers (the frozen flow's first round, with 2,089 nets, ended with 5,038), the second with about 11,000, and the third was running at 10:24, about 25 minutes an iteration. The run was stopped before its route finished.
 
 That run used the tree's own rule ``CTS_NDR_0``, which doubles the spacing on M1 to M3 as well. The second iteration's marker report (``eco_clock_drc.rpt-2.rpt``) read 10,000 metal-spacing markers, of which 9,741 lay on M1 to M3 (3,534, 2,761 and 3,446) and 259 on M4 to M7, 2,491 against the supply rails and 2,784 against the cells' own shapes, mostly at the kept clock wires' pin access. The rule was changed to double the spacing on M4 to M7 only, the layers on which the interrupt ECO's signal wires ran beside the clock, and the ECO was started again at 10:25 from its first stage.
 
-The second run, at ``d80be94``, converged as the frozen flow's rounds do in its first iterations (1,177, 841, 383 and 222 markers), but then stalled: from the ninth to the thirteenth iteration it read 116, 119, 113 and 110 markers, of which 102 were of the rectangles-only rule, all on the four nets routed at twice the width (51 on ``clknet_0_clk_regs``, 30 on ``delaynet_28_clk``, 12 on ``clknet_3_4_0__08134_``, 9 on ``net4404``), 87 of them on M5. Every layer from M1 to M7 carries that rule in the kit's technology LEF, and a via's enclosure, narrower than the wide wire, stands out of the wire's end. The run ended with the session, and wide wires were dropped.
+The second run, at ``d80be94``, converged as the frozen flow's rounds do in its first iterations (1,177, 841, 383 and 222 markers), but then stalled: from the ninth to the thirteenth iteration it read 116, 119, 113 and 110 markers, of which 102 were of the rectangles-only rule, all on the four nets routed at twice the width (51 on ``clknet_0_clk_regs``, 30 on ``delaynet_28_clk``, 12 on ``clknet_3_4_0__08134_``, 9 on ``net4404``), 87 of them on M5. Every layer from M1 to M7 carries that rule in the kit's technology LEF, and a via's enclosure, narrower than the wide wire, stands out of the wire's end. The run was stopped there, and wide wires were dropped.
 
 Run of the shipped top
 ----------------------

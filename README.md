@@ -59,7 +59,7 @@ The project needs the installed tools `signoff` (the sign-off command), `yosys` 
 
 ## Open
 
-- One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout through the frozen build and both ECOs has not run on release 1.4's commit, nor `--release` on that build, so release 1.4 has no tag; its chain takes about seven hours, most of a session (`runs/eco_clock.rst`, `runs/rebuild_1_3.rst`).
+- One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout through the frozen build and both ECOs has not run on release 1.4's commit, nor `--release` on that build, so release 1.4 has no tag; its chain from an empty folder takes about seven hours on this machine (`runs/eco_clock.rst`, `runs/rebuild_1_3.rst`).
 - 70 clock pins on nine clock nets that the clock ECO kept under its spacing rule rise by 1.0 to 3.37 ps over release 1.3's, against the aim of at most 1 ps off the re-driven nets, because the detailed router routed parts of those clock nets again where the rerouted neighbours met them; all stay under 47 ps (`make eco-clock-clock-slew`, `runs/eco_clock.rst`).
 - Setup at SS in `func` is +3.3 ps on the reset-to-AXI-ready output, against the aim of release 1.2's +8.0 ps, because the clock ECO's trunk and register-root changes launch `u_reset_sync.release_second` 12.3 ps later; register paths read +13.9 ps and flat timing +0.2 ps (`runs/eco_clock.rst`).
 - The clock ECO moved other clock gates' arrivals by -17 to +13 ps on extraction, where its estimates said at most 6 ps; the four AXI gates' outputs stay within 0.3 ps (`make eco-clock-gates`, `runs/eco_clock.rst`).
