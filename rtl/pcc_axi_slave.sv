@@ -202,6 +202,11 @@ module pcc_axi_slave (
   logic         low_error;
   logic         r_free;
   logic         read_load;
+  logic         read_ready;
+  logic         low_take;
+  logic         high_take;
+  logic         low_load;
+  logic         high_load;
   logic         read_move;
   logic [7:0]   move_left;
   logic         refused_move;
@@ -492,7 +497,8 @@ module pcc_axi_slave (
   // one half a cycle into the R register, low half first, and the beat is
   // valid once its last half is loaded
   assign r_free = !r_valid || s_axi_rready;
-  assign read_load = (state == READ) && !refused && (arrived != 3'd0) && r_free;
+  assign read_ready = (state == READ) && !refused && (arrived != 3'd0);
+  assign read_load = read_ready && r_free;
   assign read_move = read_load && head_ends;
   assign read_room = reserved != 3'(READ_PLACES);
 
@@ -532,16 +538,24 @@ module pcc_axi_slave (
     end
   end
 
-  // R channel register
+  // R channel register. s_axi_rready comes late from the fabric, so it
+  // meets each half's load enable in the last gate and never reaches the
+  // data: a load (read_ready) and a refused beat (refused_move) exclude each
+  // other, so the data can be chosen by refused and head_upper alone.
+  assign low_take = read_ready && (!head_upper || !low_held);
+  assign high_take = read_ready && (head_upper || head_ends);
+  assign low_load = (low_take && !r_valid) || refused_move || (low_take && s_axi_rready);
+  assign high_load = (high_take && !r_valid) || refused_move || (high_take && s_axi_rready);
+
   always_ff @(posedge clk) begin
-    if ((read_load && (!head_upper || !low_held)) || refused_move) begin
-      s_axi_rdata[63:0] <= (read_load && !head_upper) ? head_data : 64'd0;
+    if (low_load) begin
+      s_axi_rdata[63:0] <= (refused || head_upper) ? 64'd0 : head_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((read_load && (head_upper || head_ends)) || refused_move) begin
-      s_axi_rdata[127:64] <= (read_load && head_upper) ? head_data : 64'd0;
+    if (high_load) begin
+      s_axi_rdata[127:64] <= (refused || !head_upper) ? 64'd0 : head_data;
     end
   end
 

@@ -145,12 +145,56 @@ The layout stages hold ``scan_en`` at 0, so nothing had repaired hold on the ``s
      - 10,602
      - 13,635
 
-The ``scan_en`` and clock-pin figures come from ``scripts/scan_enable.tcl`` and ``scripts/clock_report.tcl`` run on the clean build's final database from a folder of links beside it, not from its own ``make`` targets, which run after the top. The top of that build was still being built when this record was written, with M4 and M6 at 15% and the shift-hold step, and its figures are not in this record.
+The ``scan_en`` and clock-pin figures come from ``scripts/scan_enable.tcl`` and ``scripts/clock_report.tcl`` run on the clean build's final database from a folder of links beside it, not from its own ``make`` targets, which run after the top. The top of that build is in the next section.
+
+The top of the clean build of 64b2959
+-------------------------------------
+
+The same build's top, with M4 and M6 at 15% at global route and the shift-hold step, from ``build/flow/pcc_top`` of that clone (logs ``place.log``, ``cts.log``, ``cts_shift.log``, ``route.log``, ``eco_rounds.txt`` and the reports beside them). Slack is at SS on the flow's own figures, hold the worst of the corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - stage
+     - figures
+     - note
+   * - placement
+     - WNS -0.0 ps, utilization 80.6%
+     -
+   * - clock tree
+     - WNS -4.1 ps, TNS -12.3 ps, hold +10.0 ps, 81.0%
+     - clock-slew step: two drivers resized and eight buffers added in its first pass, no pin over 48 ps after it; shift hold +9.8 to +14.7 ps on estimates
+   * - global route and its repair
+     - WNS -33.4 ps, TNS -532.7 ps, hold +0.9 ps, no overflow
+     - 2,627 hold buffers at 25 ps of margin
+   * - detailed route
+     - 0 violations (07:45 to 08:46 UTC on 8 threads)
+     -
+   * - extraction of the route
+     - WNS -83.3 ps, TNS -2,108.6 ps, hold +4.9 ps
+     - worst: ``u_reset_sync.release_second`` to ``s_axi_arready`` (-83.3), ``s_axi_awready`` (-69.3) and ``cam_out_valid`` (-63.6); then ``s_axi_rready`` to ``u_axi_slave.s_axi_rdata[*]`` (-61.1 and below)
+   * - post-route ECO round 1, extracted
+     - WNS -64.4 ps, TNS -1,584.8 ps, hold +9.5 ps
+     - 103 cells changed; the reset-to-ready outputs are off the list, ``s_axi_rready`` to ``s_axi_rdata`` is not (-61.1 to -64.4)
+   * - post-route ECO round 2, extracted
+     - WNS -61.7 ps, TNS -1,714.4 ps, hold +8.3 ps
+     - 43 cells changed; the ten worst endpoints are all ``s_axi_rready`` to ``s_axi_rdata``, -58.2 to -61.7 ps
+
+The build was stopped by the session's end at 10:19 UTC during ECO round 2. ``make signoff`` was started again at 10:50 in the same clone, with the same empty ``HOME``, and ``make`` found the cluster's sign-off up to date and ran the ECO stage again from its first round. That run repeated round 1 to the picosecond and reached round 2 above, and it was stopped by hand at 14:06 during round 3, since each round's repair met the ``s_axi_rready`` paths on its estimates (+5.3 and +6.6 ps) and extraction gave back -64.4 and -61.7 ps. The top of 64b2959 therefore has no sign-off; ``signoff run`` did not run on it, nor did the top's own checks, power loads or hand-off views.
+
+Each repair adds buffers to the ``s_axi_rready`` net, but the path's cause is its length in logic and in wire. ``s_axi_rready`` enters on the west edge and reaches the AXI slave in the spine across the west channel; its input delay counts from the clock tree's mean arrival (a register clock pin at 767 ps at SS, reached late with the 5% derate), while the capture flop's clock is reached early, and the report removes no pessimism for the tree's common part (0.00 ps). In the RTL of 64b2959, ``s_axi_rready`` entered the R register's load enables through ``r_free`` and ``read_load``, and also its data (``read_load && !head_upper ? head_data : 0``), which synthesis mapped to a synchronous reset of the 128 flops, so one input fanned out to both pins of every R flop. The routed path (extraction of ECO round 2): input buffer 21 ps, wire buffer 47 ps, ``NOR2``, ``OR4``, a repair buffer and ``OR2`` 221 ps, then six buffers (261 ps) across 128 flops to the last ``NOR2`` before ``D`` (28 ps), arriving 584 ps after the input against 523 ps of room.
+
+The AXI slave's R register after 64b2959
+----------------------------------------
+
+``rtl/pcc_axi_slave.sv`` now splits each half's load into a part without ``s_axi_rready`` and a last term with it (``low_load = (low_take && !r_valid) || refused_move || (low_take && s_axi_rready)``), and chooses the data by ``refused`` and ``head_upper`` alone: a load and a refused beat exclude each other (``read_load`` needs ``!refused``, ``refused_move`` needs ``refused``), so the data is the same in every cycle in which the register loads. The change is sequentially equivalent to the RTL of 64b2959: Yosys ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` prove all 1,639 equivalence points of the old and new ``pcc_axi_slave`` (after ``proc``, ``memory`` and ``async2sync``), and the same commands leave 64 points unproven when ``refused`` is dropped from the low half's data choice. The top's bench passes 16 of 16 items with it, with the same figures (``host_read_accesses_per_cycle`` 1.000). That proof is a command line, not a committed check.
+
 
 Still open
 ----------
 
 - One ``make signoff`` from a clean checkout at this release's commit, through the top's sign-off and both levels' own checks, power loads and hand-off views. The cluster alone signs off.
 - The top's detailed routing in the narrower channel and its timing closure, from -94 ps at global route.
-- The new path from ``s_axi_rready`` to the read places' load enables, timed only in synthesis.
+- The top misses setup after routing on ``s_axi_rready`` to the R register (-61.7 ps after two ECO rounds in the clean build of 64b2959). The R register's new load structure after 64b2959 has been judged only as far as the development build below shows.
 - ``runs/signoff.csv`` has release 1.5's cluster rows but still release 1.4's top rows.
