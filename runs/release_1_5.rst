@@ -181,6 +181,11 @@ The same build's top, with M4 and M6 at 15% at global route and the shift-hold s
      - WNS -61.7 ps, TNS -1,714.4 ps, hold +8.3 ps
      - 43 cells changed; the ten worst endpoints are all ``s_axi_rready`` to ``s_axi_rdata``, -58.2 to -61.7 ps
 
+.. figure:: ../doc/images/pcc_top_1_5_global_route.png
+   :width: 100%
+
+   The top of the clean build of 64b2959 at global route: the four partitions, the parameter store's SRAMs in the spine, the AXI and APB pins on the west edge and the through bus on the north and south edges (``global_route.png`` of that build, written by ``flow/pcc_top/route.tcl``, scaled to 1,600 pixels wide with ImageMagick ``convert -resize``).
+
 The build was stopped by the session's end at 10:19 UTC during ECO round 2. ``make signoff`` was started again at 10:50 in the same clone, with the same empty ``HOME``, and ``make`` found the cluster's sign-off up to date and ran the ECO stage again from its first round. That run repeated round 1 to the picosecond and reached round 2 above, and it was stopped by hand at 14:06 during round 3, since each round's repair met the ``s_axi_rready`` paths on its estimates (+5.3 and +6.6 ps) and extraction gave back -64.4 and -61.7 ps. The top of 64b2959 therefore has no sign-off; ``signoff run`` did not run on it, nor did the top's own checks, power loads or hand-off views.
 
 Each repair adds buffers to the ``s_axi_rready`` net, but the path's cause is its length in logic and in wire. ``s_axi_rready`` enters on the west edge and reaches the AXI slave in the spine across the west channel; its input delay counts from the clock tree's mean arrival (a register clock pin at 767 ps at SS, reached late with the 5% derate), while the capture flop's clock is reached early, and the report removes no pessimism for the tree's common part (0.00 ps). In the RTL of 64b2959, ``s_axi_rready`` entered the R register's load enables through ``r_free`` and ``read_load``, and also its data (``read_load && !head_upper ? head_data : 0``), which synthesis mapped to a synchronous reset of the 128 flops, so one input fanned out to both pins of every R flop. The routed path (extraction of ECO round 2): input buffer 21 ps, wire buffer 47 ps, ``NOR2``, ``OR4``, a repair buffer and ``OR2`` 221 ps, then six buffers (261 ps) across 128 flops to the last ``NOR2`` before ``D`` (28 ps), arriving 584 ps after the input against 523 ps of room.
@@ -191,10 +196,35 @@ The AXI slave's R register after 64b2959
 ``rtl/pcc_axi_slave.sv`` now splits each half's load into a part without ``s_axi_rready`` and a last term with it (``low_load = (low_take && !r_valid) || refused_move || (low_take && s_axi_rready)``), and chooses the data by ``refused`` and ``head_upper`` alone: a load and a refused beat exclude each other (``read_load`` needs ``!refused``, ``refused_move`` needs ``refused``), so the data is the same in every cycle in which the register loads. The change is sequentially equivalent to the RTL of 64b2959: Yosys ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` prove all 1,639 equivalence points of the old and new ``pcc_axi_slave`` (after ``proc``, ``memory`` and ``async2sync``), and the same commands leave 64 points unproven when ``refused`` is dropped from the low half's data choice. The top's bench passes 16 of 16 items with it, with the same figures (``host_read_accesses_per_cycle`` 1.000). That proof is a command line, not a committed check.
 
 
+The top at 62f0cd5, a development build
+---------------------------------------
+
+The top of 62f0cd5 (the R register's new load structure) was built in a development folder from synthesis to global route, on the clean build's routed cluster views, first with 7 threads and then with the flow's own thread counts (4 up to placement, 8 after). Synthesis: 10,401 cells with buffers and ties aside (11,225 in all), 3,136 flops, 77 clock gates; ``s_axi_rready`` now reaches the R register through the clock gate of its enable, and the R flops no longer take it at ``D``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - stage
+     - figures
+     - note
+   * - placement
+     - WNS +6.1 ps, 80.6%
+     - the same database at both thread counts
+   * - clock tree
+     - WNS -5.9 ps, hold +10.0 ps, 81.1%
+     - worst ``u_axi_slave.page[0]`` to ``u_param_store.macro_wdata[0][77]``; ``s_axi_rready`` to the R register's clock gate +2.5 ps; shift hold -22.4 to +15.0 ps on estimates
+   * - global route and its repair
+     - WNS -315.0 ps, TNS -29,074.2 ps, hold -68.6 ps, 7 overflow markers
+     - the stage stops (FLW-0071); the same database at both thread counts
+
+Inside the route stage, the first global route and repair ended at +16.1 ps setup; hold repair at 25 ps of margin then inserted 2,572 buffers (the worst hold was +11.4 ps, so 2,733 endpoints lay inside the margin). After legalizing them, the next global route overflowed by one to three tracks in seven gcells at the north edge (x 144 to 155 um, y 243 to 247 um), where the ``cam_in_data`` bus enters, and the last global route left 78 nets over the 250 ps slew limit with no repair after it: the worst path (``u_axi_slave.lanes[3]`` to ``u_host_arb1.host_wdata[1]``, -315.0 ps) runs through an ``INVx3`` into 68.9 fF, a 361 ps edge and 545 ps in the next buffer. ``repair_design`` on that database alone (a probe, not a flow stage) mended the 78 nets with 118 buffers and left -272.3 ps. The clean build of 64b2959 went through the same steps with 2,627 hold buffers and reached -33.4 ps with no overflow, so the top's route stage on the 11.88 um floorplan turns a small change of the netlist into a large change at global route. That stage needs a repair after its last global route and a hold margin that does not fill the spine before the top is built again.
+
 Still open
 ----------
 
 - One ``make signoff`` from a clean checkout at this release's commit, through the top's sign-off and both levels' own checks, power loads and hand-off views. The cluster alone signs off.
 - The top's detailed routing in the narrower channel and its timing closure, from -94 ps at global route.
-- The top misses setup after routing on ``s_axi_rready`` to the R register (-61.7 ps after two ECO rounds in the clean build of 64b2959). The R register's new load structure after 64b2959 has been judged only as far as the development build below shows.
+- The top misses setup after routing on ``s_axi_rready`` to the R register (-61.7 ps after two ECO rounds in the clean build of 64b2959). The R register's new load structure (62f0cd5) takes that input off the R flops' data, but its development build failed at global route (-315.0 ps, 7 overflow markers) for a cause in the route stage, so its effect on the routed path is not shown.
+- The top's route stage leaves nets unrepaired after its last global route (78 over the slew limit in the build of 62f0cd5) and inserts about 2,600 hold buffers at 25 ps of margin.
 - ``runs/signoff.csv`` has release 1.5's cluster rows but still release 1.4's top rows.

@@ -822,3 +822,21 @@ The top's utilization counts the four partitions and the two store SRAMs; its st
      - 0
      - 56.3% at the tree
      - ``release_1_5.rst``
+   * - top, clean build of 64b2959
+     - post-route ECO round 2 (stopped in round 3)
+     - -61.7
+     - -1,714.4
+     - +8.3
+     - 0
+     - 0 after detailed route
+     - 81.0% at the tree
+     - ``release_1_5.rst``
+   * - top, development build of 62f0cd5
+     - global route (stage failed on overflow)
+     - -315.0
+     - -29,074.2
+     - -68.6
+     - 7
+     - -
+     - 81.1% at the tree
+     - ``release_1_5.rst``
