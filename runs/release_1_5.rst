@@ -23,7 +23,7 @@ Tests that fail before the mends
    BENCH FAIL: microcode read: 0.250 host accesses per cycle over beats 32 to 255, expected 1
    BENCH FAIL: tests/cases/sweep/seq_slot: result buffer 0 row 4 is 00000102, expected 00000106
 
-``python3 model/selftest.py`` fails its new sequencer check with the earlier model, on the four untaken cases. With the mends (commit 8152630, whose RTL and bench equal this release's), both levels pass ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``:
+``python3 model/selftest.py`` fails its new sequencer check with the earlier model, on the four untaken cases. With the mends (commit 8152630, whose bench equals this release's and whose RTL differs only in the R register's load structure of 62f0cd5), both levels pass ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``:
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ Each repair adds buffers to the ``s_axi_rready`` net, but the path's cause is it
 The AXI slave's R register after 64b2959
 ----------------------------------------
 
-``rtl/pcc_axi_slave.sv`` now splits each half's load into a part without ``s_axi_rready`` and a last term with it (``low_load = (low_take && !r_valid) || refused_move || (low_take && s_axi_rready)``), and chooses the data by ``refused`` and ``head_upper`` alone: a load and a refused beat exclude each other (``read_load`` needs ``!refused``, ``refused_move`` needs ``refused``), so the data is the same in every cycle in which the register loads. The change is sequentially equivalent to the RTL of 64b2959: Yosys ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` prove all 1,639 equivalence points of the old and new ``pcc_axi_slave`` (after ``proc``, ``memory`` and ``async2sync``), and the same commands leave 64 points unproven when ``refused`` is dropped from the low half's data choice. The top's bench passes 16 of 16 items with it, with the same figures (``host_read_accesses_per_cycle`` 1.000). That proof is a command line, not a committed check.
+``rtl/pcc_axi_slave.sv`` now splits each half's load into a part without ``s_axi_rready`` and a last term with it (``low_load = (low_take && !r_valid) || refused_move || (low_take && s_axi_rready)``), and chooses the data by ``refused`` and ``head_upper`` alone: a load and a refused beat exclude each other (``read_load`` needs ``!refused``, ``refused_move`` needs ``refused``), so the data is the same in every cycle in which the register loads. The change is sequentially equivalent to the RTL of 64b2959: Yosys ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct -seq 2`` prove all 1,639 equivalence points of the old and new ``pcc_axi_slave`` (after ``proc``, ``memory`` and ``async2sync``), and the same commands leave 64 points unproven when ``refused`` is dropped from the low half's data choice. The top passes ``lock``, ``design``, ``bench`` (16 of 16 items, the same figures, ``host_read_accesses_per_cycle`` 1.000), ``coverage`` and ``mutants`` with it (``signoff run signoff/pcc_top.toml --only lock,design,bench,coverage,mutants``; the one survivor is the control mutant at ``rtl/pcc_apb_regs.sv`` line 146, as before), and ``.ci/run`` passed 8 of 8 on a fresh clone of 62f0cd5 with an empty ``HOME``. The equivalence proof is a command line, not a committed check.
 
 
 The top at 62f0cd5, a development build

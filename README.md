@@ -70,7 +70,7 @@ The interrupt and clock ECOs of releases 1.3 and 1.4 (`make eco-irq`, `make eco-
 ## Open
 
 - Release 1.5's top is not signed off. The clean `make signoff SIGNOFF_FLAGS=--record` of 64b2959 passed the cluster's sign-off, routed the top in the 11.88 um channel with 0 violations (M4 and M6 at 15% at global route, no overflow), and left setup at -61.7 ps after two post-route ECO rounds, on the new paths from `s_axi_rready` to the R register; it was stopped during the third round, and the top's sign-off, own checks, power loads and hand-off views did not run (`runs/release_1_5.rst`).
-- The R register's load structure after 64b2959 is proven equivalent and passes the top's bench, but has been laid out only in a development build (`runs/release_1_5.rst`).
+- The R register's load structure after 64b2959 (62f0cd5) is proven equivalent and passes the top's bench, coverage and mutants, but its development top failed at global route (-315.0 ps, hold -68.6 ps, 7 overflow markers at the north edge): the route stage inserted 2,572 hold buffers at 25 ps of margin and left 78 nets over the slew limit after its last global route. The top's route stage on the 11.88 um floorplan is not robust to small netlist changes, and no top of release 1.5 has a sign-off (`runs/release_1_5.rst`).
 - The timing views are written in `func`, where `scan_en` is held at 0, so the cluster's view carries no check at its `scan_en` and `scan_in` pins, and only flat timing follows `scan_en` through both levels. The 70 `scan_en` pins in the APB domain have no hold check, which assumes that the tester gives `clk` and `pclk` their shift edges together (`runs/scan_enable.rst`).
 - Release 1.4 has no clean `make signoff` and no tag, and its ECO stages run only at commit a99a309. On it, 70 clock pins on nine kept clock nets rise by 1.0 to 3.37 ps over release 1.3's against an aim of 1 ps, setup at SS in `func` is +3.3 ps on the reset-to-AXI-ready output against the aim of +8.0 ps, and other gates' arrivals moved by -17 to +13 ps (`runs/eco_clock.rst`).
 - The frozen tops of releases 1.2 and 1.3 keep their 16 clock pins over 60 ps at TT, and stand in `signoff/pending` (`clock_pin_slew_frozen_top`); the shipped top's check passes.
