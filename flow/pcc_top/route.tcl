@@ -31,8 +31,13 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 # callback), so the repaired placement is routed again from scratch.
 estimate_parasitics -placement
 # routing left 21 store write-data endpoints 10 ps short of hold at the
-# fast corner after a 20 ps margin here; 35 ps ran out of buffers
-repair_timing -hold -hold_margin 25
+# fast corner after a 20 ps margin here; 35 ps ran out of buffers. on the
+# 11.88 um floorplan a margin of 25 ps took 2,572 buffers into the spine
+# (the worst hold was +11.4 ps, so 2,733 endpoints lay inside it), the next
+# global route overflowed at the north edge and ended at -315 ps; with
+# 15 ps it took 2 and ended at +1.4 ps with no overflow. the post-route
+# ECO repairs hold on extraction
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 global_connect
