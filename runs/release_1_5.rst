@@ -220,11 +220,39 @@ The top of 62f0cd5 (the R register's new load structure) was built in a developm
 
 Inside the route stage, the first global route and repair ended at +16.1 ps setup; hold repair at 25 ps of margin then inserted 2,572 buffers (the worst hold was +11.4 ps, so 2,733 endpoints lay inside the margin). After legalizing them, the next global route overflowed by one to three tracks in seven gcells at the north edge (x 144 to 155 um, y 243 to 247 um), where the ``cam_in_data`` bus enters, and the last global route left 78 nets over the 250 ps slew limit with no repair after it: the worst path (``u_axi_slave.lanes[3]`` to ``u_host_arb1.host_wdata[1]``, -315.0 ps) runs through an ``INVx3`` into 68.9 fF, a 361 ps edge and 545 ps in the next buffer. ``repair_design`` on that database alone (a probe, not a flow stage) mended the 78 nets with 118 buffers and left -272.3 ps. The clean build of 64b2959 went through the same steps with 2,627 hold buffers and reached -33.4 ps with no overflow, so the top's route stage on the 11.88 um floorplan turns a small change of the netlist into a large change at global route. That stage needs a repair after its last global route and a hold margin that does not fill the spine before the top is built again.
 
+The route stage's hold margin (12ea055)
+---------------------------------------
+
+On the clock-tree database of the build of 62f0cd5 above, the route stage was run to global route (``STOP_AFTER_GLOBAL_ROUTE=1``) with the first hold repair's margin on placement estimates at 15 ps and at 10 ps instead of 25 ps, in two folders side by side (8 and 7 threads). Nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - hold margin
+     - hold buffers (first repair, second)
+     - global route
+     - worst setup path
+   * - 25 ps (before)
+     - 2,572, 92
+     - WNS -315.0 ps, hold -68.6 ps, 7 overflow markers
+     - ``u_axi_slave.lanes[3]`` to ``u_host_arb1.host_wdata[1]``
+   * - 15 ps
+     - 2, 41
+     - WNS +1.4 ps, TNS 0, hold +1.4 ps, no overflow
+     - ``u_axi_slave.burst_write`` to ``u_axi_slave.w_data[34]``
+   * - 10 ps
+     - 0, 3
+     - WNS -6.5 ps, hold -2.8 ps, no overflow
+     -
+
+With 15 ps neither the reset-to-ready outputs nor ``s_axi_rready`` to the R register are among the ten worst paths at global route. The stage now uses 15 ps (12ea055), and the post-route ECO repairs hold on extraction, with 8 ps of margin. That global route is the best the release 1.5 top has read (the clean build of 64b2959: -33.4 ps). Its detailed routing was started in the development folder at 12ea055; whether its extraction holds that figure, and whether hold at FF survives the smaller margin, are not shown in this record.
+
 Still open
 ----------
 
 - One ``make signoff`` from a clean checkout at this release's commit, through the top's sign-off and both levels' own checks, power loads and hand-off views. The cluster alone signs off.
 - The top's detailed routing in the narrower channel and its timing closure, from -94 ps at global route.
 - The top misses setup after routing on ``s_axi_rready`` to the R register (-61.7 ps after two ECO rounds in the clean build of 64b2959). The R register's new load structure (62f0cd5) takes that input off the R flops' data, but its development build failed at global route (-315.0 ps, 7 overflow markers) for a cause in the route stage, so its effect on the routed path is not shown.
-- The top's route stage leaves nets unrepaired after its last global route (78 over the slew limit in the build of 62f0cd5) and inserts about 2,600 hold buffers at 25 ps of margin.
+- The top's route stage has no repair after its last global route (78 nets were left over the slew limit in the build of 62f0cd5 at the old 25 ps hold margin). With the 15 ps margin of 12ea055 it reads +1.4 ps at global route, but no top with that margin has been routed in detail, extracted or signed off.
 - ``runs/signoff.csv`` has release 1.5's cluster rows but still release 1.4's top rows.

@@ -840,3 +840,21 @@ The top's utilization counts the four partitions and the two store SRAMs; its st
      - -
      - 81.1% at the tree
      - ``release_1_5.rst``
+   * - top, development build of 62f0cd5, route stage with a 15 ps hold margin (12ea055)
+     - global route
+     - +1.4
+     - 0
+     - +1.4
+     - 0
+     - -
+     - 81.1% at the tree
+     - ``release_1_5.rst``
+   * - the same with a 10 ps hold margin (not kept)
+     - global route
+     - -6.5
+     - -6.5
+     - -2.8
+     - 0
+     - -
+     - 81.1% at the tree
+     - ``release_1_5.rst``

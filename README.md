@@ -2,7 +2,7 @@
 
 Flageolet-PCC is the perception coprocessor of a mobile application processor, built in ASAP7 for 800 MHz at the slow corner. Four identical VLIW clusters, one hard partition (`pcc_cluster`) placed four times, score Gaussian mixtures and run small neural layers around a shared top (`pcc_top`) that holds a 128-bit AXI4 slave, APB control registers, a 16 KB SEC-DED parameter store with a fan-out engine, and the two pipeline stages of a 264-bit camera-to-display through bus.
 
-The sources at this commit are those of release 1.5, which lays both levels out anew: the completion interrupts in the RTL and bench (no longer an ECO), AXI reads into a cluster or the parameter store at one host access a cycle, a loop end in the second delay slot ignored after a conditional branch whether or not it is taken, a channel of 11.88 um between the north and south partitions, and `scan_en` timed in `shift`. Release 1.5's cluster signs off in a clean `make signoff` of 64b2959, and its top is not signed off: the same build's top routed with 0 violations but missed setup by 61.7 ps after two post-route ECO rounds, on the paths from `s_axi_rready` to the R register, and was stopped before its sign-off (`runs/release_1_5.rst`). The AXI slave's R register has since taken a load structure that keeps `s_axi_rready` out of its data and in the last gate of its enables, proven equivalent to 64b2959's, and no clean build of it has run. The last signed-off database is still release 1.4's top, the clock ECO on release 1.3's top with release 1.2's cluster, built in steps at 5b75223 and never tagged. Its RTL has both faults that release 1.5 mends, its channel is 12.41 um and its `shift` mode held `scan_en`, and the table below gives its figures. The last tagged release is 1.3 (`v1.3`).
+The sources at this commit are those of release 1.5, which lays both levels out anew: the completion interrupts in the RTL and bench (no longer an ECO), AXI reads into a cluster or the parameter store at one host access a cycle, a loop end in the second delay slot ignored after a conditional branch whether or not it is taken, a channel of 11.88 um between the north and south partitions, and `scan_en` timed in `shift`. Release 1.5's cluster signs off in a clean `make signoff` of 64b2959, and its top is not signed off: the same build's top routed with 0 violations but missed setup by 61.7 ps after two post-route ECO rounds, on the paths from `s_axi_rready` to the R register, and was stopped before its sign-off (`runs/release_1_5.rst`). The AXI slave's R register has since taken a load structure that keeps `s_axi_rready` out of its data and in the last gate of its enables, proven equivalent to 64b2959's, and the top's route stage repairs hold with 15 ps of margin instead of 25; a development top with both reads +1.4 ps at global route, and no clean build of them has run. The last signed-off database is still release 1.4's top, the clock ECO on release 1.3's top with release 1.2's cluster, built in steps at 5b75223 and never tagged. Its RTL has both faults that release 1.5 mends, its channel is 12.41 um and its `shift` mode held `scan_en`, and the table below gives its figures. The last tagged release is 1.3 (`v1.3`).
 
 ![pcc_top of release 1.4 after the clock ECO](doc/images/pcc_top_eco_clock.png)
 
@@ -70,7 +70,7 @@ The interrupt and clock ECOs of releases 1.3 and 1.4 (`make eco-irq`, `make eco-
 ## Open
 
 - Release 1.5's top is not signed off. The clean `make signoff SIGNOFF_FLAGS=--record` of 64b2959 passed the cluster's sign-off, routed the top in the 11.88 um channel with 0 violations (M4 and M6 at 15% at global route, no overflow), and left setup at -61.7 ps after two post-route ECO rounds, on the new paths from `s_axi_rready` to the R register; it was stopped during the third round, and the top's sign-off, own checks, power loads and hand-off views did not run (`runs/release_1_5.rst`).
-- The R register's load structure after 64b2959 (62f0cd5) is proven equivalent and passes the top's bench, coverage and mutants, but its development top failed at global route (-315.0 ps, hold -68.6 ps, 7 overflow markers at the north edge): the route stage inserted 2,572 hold buffers at 25 ps of margin and left 78 nets over the slew limit after its last global route. The top's route stage on the 11.88 um floorplan is not robust to small netlist changes, and no top of release 1.5 has a sign-off (`runs/release_1_5.rst`).
+- The R register's load structure after 64b2959 (62f0cd5) is proven equivalent and passes the top's bench, coverage and mutants, but its development top failed at global route (-315.0 ps, hold -68.6 ps, 7 overflow markers at the north edge): the route stage inserted 2,572 hold buffers at 25 ps of margin and left 78 nets over the slew limit after its last global route. With the route stage's hold margin at 15 ps (12ea055) the same top reads +1.4 ps, hold +1.4 ps and no overflow at global route; it has not been routed in detail, extracted or signed off, and no top of release 1.5 has a sign-off (`runs/release_1_5.rst`).
 - The timing views are written in `func`, where `scan_en` is held at 0, so the cluster's view carries no check at its `scan_en` and `scan_in` pins, and only flat timing follows `scan_en` through both levels. The 70 `scan_en` pins in the APB domain have no hold check, which assumes that the tester gives `clk` and `pclk` their shift edges together (`runs/scan_enable.rst`).
 - Release 1.4 has no clean `make signoff` and no tag, and its ECO stages run only at commit a99a309. On it, 70 clock pins on nine kept clock nets rise by 1.0 to 3.37 ps over release 1.3's against an aim of 1 ps, setup at SS in `func` is +3.3 ps on the reset-to-AXI-ready output against the aim of +8.0 ps, and other gates' arrivals moved by -17 to +13 ps (`runs/eco_clock.rst`).
 - The frozen tops of releases 1.2 and 1.3 keep their 16 clock pins over 60 ps at TT, and stand in `signoff/pending` (`clock_pin_slew_frozen_top`); the shipped top's check passes.
