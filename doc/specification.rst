@@ -249,7 +249,7 @@ A core reset alone empties the clusters, the AXI slave, the store's pipeline and
 Sizes
 -----
 
-At the first synthesis with ``FMA_UNITS`` = 2 the cluster holds 24,497 cells with buffers and ties aside (25,921 in all, 2,541 flops, 62 clock gates, 7 SRAMs), and the top's own logic 9,142 cells (2,616 flops, 68 clock gates, 2 SRAMs). One FMA unit is about 3,300 cells and its three operand selects about 1,500, so ``FMA_UNITS`` = 1 would give about 19,700 cells per cluster. Two units come nearest the planned 24,000 and meet the throughput goal, so ``FMA_UNITS`` is 2. The top's own logic is 4,900 cells below the planned 14,000, because the first estimate allowed for synchronizer and bus logic that came out smaller. The planned size of the top's own logic is therefore restated as about 9,200 cells. The top's own logic now synthesizes to 10,401 cells with buffers and ties aside (3,136 flops, 77 clock gates; synthesis of 62f0cd5), of which about 370 flops hold the AXI slave's read places; the locked limit of 28,000 still applies. The chip holds about 107,000 cells (four clusters and the top) and 30 SRAM macros.
+At the first synthesis with ``FMA_UNITS`` = 2 the cluster holds 24,497 cells with buffers and ties aside (25,921 in all, 2,541 flops, 62 clock gates, 7 SRAMs), and the top's own logic 9,142 cells (2,616 flops, 68 clock gates, 2 SRAMs). One FMA unit is about 3,300 cells and its three operand selects about 1,500, so ``FMA_UNITS`` = 1 would give about 19,700 cells per cluster. Two units come nearest the planned 24,000 and meet the throughput goal, so ``FMA_UNITS`` is 2. The top's own logic is 4,900 cells below the planned 14,000, because the first estimate allowed for synchronizer and bus logic that came out smaller. The planned size of the top's own logic is therefore restated as about 9,200 cells. The top's own logic now synthesizes to 10,401 cells with buffers and ties aside (3,136 flops, 77 clock gates; synthesis of 62f0cd5), of which 469 flops hold the AXI slave's seven read places (448 of them data); the locked limit of 28,000 still applies. The chip holds about 107,000 cells (four clusters and the top) and 30 SRAM macros.
 
 Floorplan
 ---------
