@@ -246,7 +246,7 @@ On the clock-tree database of the build of 62f0cd5 above, the route stage was ru
      - WNS -6.5 ps, hold -2.8 ps, no overflow
      -
 
-With 15 ps neither the reset-to-ready outputs nor ``s_axi_rready`` to the R register are among the ten worst paths at global route. The stage now uses 15 ps (12ea055), and the post-route ECO repairs hold on extraction, with 8 ps of margin. That global route is the best the release 1.5 top has read (the clean build of 64b2959: -33.4 ps). ``.ci/run`` passed 8 of 8 on a fresh clone of 3a7270c with an empty ``HOME`` (672 s). The detailed routing of that top was started in the development folder at 12ea055 (``make route-top``, 8 threads; its global route read +1.4 ps again, and the router's second pass ended with 2,009 violations); whether its extraction holds that figure, and whether hold at FF survives the smaller margin, are not shown in this record.
+With 15 ps neither the reset-to-ready outputs nor ``s_axi_rready`` to the R register are among the ten worst paths at global route. The stage now uses 15 ps (12ea055), and the post-route ECO repairs hold on extraction, with 8 ps of margin. That global route is the best the release 1.5 top has read (the clean build of 64b2959: -33.4 ps). ``.ci/run`` passed 8 of 8 on a fresh clone of 3a7270c with an empty ``HOME`` (672 s). The detailed routing of that top was started in the development folder at 12ea055 (``make route-top``, 8 threads; its global route read +1.4 ps again, and the router's passes ended with 7,948, 2,009 and 1,345 violations by 16:21 UTC, when this record was written and the routing had not ended); whether its extraction holds that figure, and whether hold at FF survives the smaller margin, are not shown in this record.
 
 Still open
 ----------
