@@ -248,6 +248,34 @@ On the clock-tree database of the build of 62f0cd5 above, the route stage was ru
 
 With 15 ps neither the reset-to-ready outputs nor ``s_axi_rready`` to the R register are among the ten worst paths at global route. The stage now uses 15 ps (12ea055), and the post-route ECO repairs hold on extraction, with 8 ps of margin. That global route is the best the release 1.5 top has read (the clean build of 64b2959: -33.4 ps). ``.ci/run`` passed 8 of 8 on a fresh clone of 3a7270c with an empty ``HOME`` (672 s). The detailed routing of that top was started in the development folder at 12ea055 (``make route-top``, 8 threads; its global route read +1.4 ps again, and the router's passes ended with 7,948, 2,009 and 1,345 violations by 16:21 UTC, when this record was written and the routing had not ended); whether its extraction holds that figure, and whether hold at FF survives the smaller margin, are not shown in this record.
 
+The clean build of 8620681
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 8620681 (the R register's load structure of 62f0cd5, the route stage's 15 ps hold margin of 12ea055 and the ECO's two seeded pins), with an empty build folder and an empty ``HOME``, from about 17:10 UTC of 2026-12-24. ``.ci/run`` passed 8 of 8 on another fresh clone of the same commit with an empty ``HOME`` (1,053 s, beside the build).
+
+Its cluster read 0 overflow and +14.1 ps at global route, hold +19.2 ps, 0 violations after detailed route, and the shift-hold step took the worst shift hold from -2.0 to +15.0 ps on estimates. Its sign-off reads SIGNOFF PASS (27 checks passed; ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable) with the figures of the clean build of 64b2959 above to the last digit: setup +29.2 ps at SS, hold +14.5 ps at FF, 26.114 mW on the workload, 13,635 timed endpoints, 25,881 synthesized cells, and every ``host_*`` rate 1.0.
+
+Its top, on that cluster's routed views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - stage
+     - figures
+     - note
+   * - clock tree
+     - WNS -5.9 ps, TNS -5.9 ps, hold +10.0 ps, 81.1%
+     - as in the development build of 62f0cd5
+   * - global route and its repair
+     - WNS +1.4 ps, hold +1.4 ps, no overflow
+     - as in the development build at 12ea055
+   * - detailed route
+     - running when the build ended
+     -
+
+The machine that ran it was replaced at about 19:30 UTC during the top's detailed routing, which ended the build and took its build folder and its rows of ``runs/signoff.csv``; none of its top's later stages ran. The figures above were read from its logs before then.
+
 Still open
 ----------
 

@@ -858,3 +858,21 @@ The top's utilization counts the four partitions and the two store SRAMs; its st
      - -
      - 81.1% at the tree
      - ``release_1_5.rst``
+   * - cluster, clean build of 8620681
+     - signed off
+     - +29.2
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - -
+     - ``release_1_5.rst``
+   * - top, clean build of 8620681 (ended by the machine's replacement in detailed route)
+     - global route
+     - +1.4
+     - -
+     - +1.4
+     - 0
+     - -
+     - 81.1% at the tree
+     - ``release_1_5.rst``
