@@ -276,6 +276,11 @@ Its top, on that cluster's routed views:
 
 The machine that ran it was replaced at about 19:30 UTC during the top's detailed routing, which ended the build and took its build folder and its rows of ``runs/signoff.csv``; none of its top's later stages ran. The figures above were read from its logs before then.
 
+The clean build of 8620681 again
+--------------------------------
+
+The same ``make signoff SIGNOFF_FLAGS=--record`` ran again on the new machine, in a fresh clone of 8620681 with an empty build folder and an empty ``HOME``, from 19:40 UTC. Its cluster reads SIGNOFF PASS at 20:42 with the same 27 checks and the same figures, and the 22 rows that ``--record`` wrote leave ``runs/signoff.csv`` unchanged. Its top read WNS -5.9 ps, hold +10.0 ps and 81.1% after the tree, shift hold -22.4 to +15.0 ps on estimates, and WNS +1.4 ps, hold +1.4 ps and no overflow at global route. ``.ci/run`` passed 8 of 8 beside it on a fresh clone of a432ee5, whose tree differs from 8620681 only in run records (525 s, empty ``HOME``).
+
 Still open
 ----------
 
