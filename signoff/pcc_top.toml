@@ -88,6 +88,12 @@ modes = ["func"]
 reason = "asynchronous core reset, released through the two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and the tester drives rst_n directly (integration notes, Resets); the shift SDC bounds it at 40% of the shift period from the pin with hold cut"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.ack"]
 reason = "request and acknowledge of the APB handshake, each through a two-flop synchronizer"
