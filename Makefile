@@ -41,10 +41,13 @@ early: $(CLUSTER_BUILD)/place.odb $(TOP_BUILD)/place.odb
 # the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-build/signoff/pcc_cluster/report.json: $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/abstract/routed.stamp
+# a sign-off runs again when its configuration changes
+build/signoff/pcc_cluster/report.json: $(CLUSTER_BUILD)/final.gds $(CLUSTER_BUILD)/abstract/routed.stamp \
+    $(wildcard signoff/pcc_cluster.*toml) signoff/pending
 	signoff run signoff/pcc_cluster.toml $(SIGNOFF_FLAGS)
 
-build/signoff/pcc_top/report.json: $(TOP_BUILD)/final.gds build/signoff/pcc_cluster/report.json
+build/signoff/pcc_top/report.json: $(TOP_BUILD)/final.gds build/signoff/pcc_cluster/report.json \
+    $(wildcard signoff/pcc_top.*toml) signoff/pending
 	signoff run signoff/pcc_top.toml $(SIGNOFF_FLAGS)
 
 # a failed sign-off run still leaves the own checks to run. once the top is
