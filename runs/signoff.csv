@@ -21,27 +21,30 @@ pcc_cluster,setup_slack_ns,0.029223
 pcc_cluster,synth_cells,25881
 pcc_cluster,timed_endpoints,13635
 pcc_cluster,wire_length_um,250966
-pcc_top,bench_cycles,54650
+pcc_top,bench_cycles,55573
 pcc_top,bench_fma_units,2
 pcc_top,bench_host_accesses_per_cycle,1
-pcc_top,bench_power_from_ns,16591
-pcc_top,bench_power_to_ns,62806
+pcc_top,bench_host_read_accesses_per_cycle,1
+pcc_top,bench_host_read_accesses_per_cycle_input,1
+pcc_top,bench_host_read_accesses_per_cycle_ucode,1
+pcc_top,bench_power_from_ns,18226
+pcc_top,bench_power_to_ns,64439
 pcc_top,bench_reload_cycles,544
 pcc_top,bench_score_cycles,39.28
-pcc_top,cell_area_um2,2868.94
-pcc_top,core_area_um2,89515.1
-pcc_top,die_area_um2,90120.3
-pcc_top,excepted_endpoints,862
+pcc_top,cell_area_um2,2988.32
+pcc_top,core_area_um2,89320.1
+pcc_top,die_area_um2,89924.8
+pcc_top,excepted_endpoints,4295
 pcc_top,exceptions,16
-pcc_top,hold_slack_ns,0.008497
-pcc_top,max_delays_ns,5.25
+pcc_top,hold_slack_ns,0.005355
+pcc_top,max_delays_ns,15.25
 pcc_top,period_ns,1.25
-pcc_top,power_mw,118.513
+pcc_top,power_mw,118.27
 pcc_top,score_cycles_per_fma_pair,39.28
-pcc_top,setup_slack_ns,0.007976
-pcc_top,synth_cells,10222
-pcc_top,timed_endpoints,12945
-pcc_top,wire_length_um,319752
+pcc_top,setup_slack_ns,0.005216
+pcc_top,synth_cells,11219
+pcc_top,timed_endpoints,17903
+pcc_top,wire_length_um,322444
 pcc_top_eco_clock,bench_cycles,54650
 pcc_top_eco_clock,bench_fma_units,2
 pcc_top_eco_clock,bench_host_accesses_per_cycle,1
