@@ -281,11 +281,121 @@ The clean build of 8620681 again
 
 The same ``make signoff SIGNOFF_FLAGS=--record`` ran again on the new machine, in a fresh clone of 8620681 with an empty build folder and an empty ``HOME``, from 19:40 UTC. Its cluster reads SIGNOFF PASS at 20:42 with the same 27 checks and the same figures, and the 22 rows that ``--record`` wrote leave ``runs/signoff.csv`` unchanged. Its top read WNS -5.9 ps, hold +10.0 ps and 81.1% after the tree, shift hold -22.4 to +15.0 ps on estimates, and WNS +1.4 ps, hold +1.4 ps and no overflow at global route. ``.ci/run`` passed 8 of 8 beside it on a fresh clone of a432ee5, whose tree differs from 8620681 only in run records (525 s, empty ``HOME``).
 
+The top of the clean build of 8620681
+-------------------------------------
+
+The build above went on through the top's layout (``build/flow/pcc_top`` of that clone: ``route.log``, ``eco_rounds.txt``, ``repair.log``, ``final.log``). Slack is at SS on the flow's own figures, hold the worst of the corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - stage
+     - figures
+     - note
+   * - placement
+     - WNS +6.1 ps, 80.6%
+     -
+   * - clock tree
+     - WNS -5.9 ps, TNS -5.9 ps, hold +10.0 ps, 81.1%
+     - shift hold -22.4 to +15.0 ps on estimates
+   * - global route and its repair
+     - WNS +1.4 ps, hold +1.4 ps, no overflow
+     - 15 ps hold margin
+   * - detailed route
+     - 0 violations after 53.5 minutes on 8 threads
+     -
+   * - extraction of the route
+     - WNS -13.5 ps, TNS -15.5 ps, hold -0.6 ps
+     - the two misses: ``s_axi_rready`` to the enable of the R register's clock gate ``_16772_`` (-13.5 ps) and ``u_axi_slave.page[1]`` to ``u_host_arb1.pending[2]`` (-2.0 ps); hold on an ``SI`` of the store's row register
+   * - post-route ECO round 1
+     - 68 cells new, moved or resized, 1,436 nets routed again; extracted WNS +2.3 ps, hold +5.4 ps
+     - the rounds end, since timing is met
+   * - repair and final
+     - 6 threshold swaps, WNS +5.2 ps, hold +3.0 ps on the stage's own reading, 0 DRC markers
+     - the repair stage reads the SDC before the parasitics (-10.6 ps before its swaps)
+
+The top's sign-off in that ``make signoff`` (23:02 UTC) failed one check, ``crossings``, and passed the 27 others:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 34 s
+           fail unlisted/shift: 327 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.reset_caught (pclk), rst_n (asynchronous) to u_thru_pipe.stage2_valid (clk).
+
+With ``scan_en`` free in ``shift``, the check takes it as 0 and follows the functional paths, where ``test_mode`` bypasses the reset synchronizers and sends ``rst_n`` to 327 core-domain registers; with ``scan_en`` held at 1, as in release 1.4's ``shift``, the scan muxes cut those paths. The configuration's only ``rst_n`` entry was limited to ``func``. An entry of scheme ``other`` for ``rst_n`` in ``shift`` (a9b2b4f) passes the check on the same build (``signoff run --only crossings``, 9 of 9 items), and a Make rule now runs a level's sign-off again when its configuration or the pending list changes (3e15552). The rest of that ``make signoff`` ran to its end at 23:22 and passed: the own checks, the power loads, the hand-off views and their read-back, the port-register report, the SRAM enables, both floorplan checks and ``scan_en`` at both levels. It exited with an error only for the top's sign-off.
+
+``make build/signoff/pcc_top/report.json SIGNOFF_FLAGS=--record`` in the same checkout at 3e15552 then ran the top's sign-off alone, with no layout stage rebuilt (23:04 to 23:24 UTC): SIGNOFF PASS, 28 checks passed, ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable. Its 24 rows are committed in ``runs/signoff.csv`` (093d10b). ``make signoff SIGNOFF_FLAGS=--release`` then ran in the same checkout at 093d10b, which also took the pending row on the cluster's root clock pin away; it re-ran both levels' sign-off and every check after it on the same databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - top figure
+     - release 1.4 (shipped until now)
+     - release 1.5, clean build of 8620681
+   * - setup at SS, ``func``
+     - +3.3 ps (reset to the AXI ready outputs)
+     - +5.2 ps (``u_axi_slave.burst_write`` to ``w_strb[5]``); outputs +54.1 ps
+   * - hold at FF
+     - +10.8 ps
+     - +5.4 ps (to the ``SI`` of ``u_core_regs.ctl_waiting_previous[3]``)
+   * - setup at SS, ``shift``
+     - +970.6 ps with ``scan_en`` held at 1
+     - +1,013.7 ps with ``scan_en`` timed
+   * - flat timing, ``func`` setup at SS and hold at FF
+     - +0.2 ps, +9.0 ps
+     - +5.3 ps, +5.4 ps (``shift``: +1,013.7 ps, +5.4 ps)
+   * - port-register skew at SS, limit 62.5 ps
+     - 49.2 ps
+     - 57.9 ps (TT 42.9 ps, FF 33.8 ps)
+   * - worst clock pin at TT, project's clock check
+     - 59.93 ps, 0 of 3,667 over 60 ps
+     - 49.80 ps (``clkbuf_leaf_13_clk/A``), 0 of 4,169 over 60 ps; cluster 47.24 ps, 0 of 3,093
+   * - power on the workload, TT
+     - 118.51 mW
+     - 118.27 mW
+   * - static drop at full load, top and through both levels at 1.25 times
+     - 1.081% / 1.092%; 1.60% / 1.64%
+     - 1.077% / 1.104%; 1.661% / 1.581% (cluster 0.252% / 0.161%)
+   * - idle and one-cluster power, share of full load
+     - 10.0% and 29.2% (release 1.2)
+     - 9.9% and 29.1% (3.089, 9.050 and 31.153 mW of standard cells)
+   * - flops behind clock gates, SLVT share
+     - 96.7%, 0
+     - 96.5% of 12,928, 0 of 139,533 cells
+   * - scan chains flushed through the final netlist
+     - 9 chains, 12,546 flops, longest 1,571
+     - 9 chains, 12,920 flops, longest 1,607, no SRAM touched
+   * - control outputs known after reset
+     - 13 of 13
+     - 13 of 13 on the RTL, the synthesized top and the final netlist
+   * - ``scan_en`` in ``shift``, setup at SS and hold at FF
+     - not timed
+     - top +2,347.5 ps and +95.2 ps, flat +1,969.4 ps and +95.3 ps
+   * - SRAM enables in the three power windows
+     - RTL only
+     - pass (``make sram-enables``)
+   * - top cells by sign-off's count, die area
+     - 9,462, 90,120 um2
+     - 10,395, 89,925 um2 (at most 90,122)
+   * - DRC, LVS, routing
+     - pass
+     - pass: 0 judged DRC violations (313,757 markers unjudged in 18 stock rules, 185 of 925 windows), 0 opens and shorts of 21,964 nets
+
+.. figure:: ../doc/images/pcc_top_1_5_final.png
+   :width: 100%
+
+   Release 1.5's top after routing (``final.png`` of the clean build of 8620681, written by the flow's final stage, scaled to 1,600 pixels wide with ImageMagick ``convert -resize``).
+
+.. figure:: ../doc/images/pcc_cluster_1_5_final.png
+   :width: 60%
+
+   Release 1.5's cluster after routing (``final.png`` of the same build, scaled to 1,000 pixels wide).
+
 Still open
 ----------
 
-- One ``make signoff`` from a clean checkout at this release's commit, through the top's sign-off and both levels' own checks, power loads and hand-off views. The cluster alone signs off.
-- The top's detailed routing in the narrower channel and its timing closure, from -94 ps at global route.
-- The top misses setup after routing on ``s_axi_rready`` to the R register (-61.7 ps after two ECO rounds in the clean build of 64b2959). The R register's new load structure (62f0cd5) takes that input off the R flops' data, but its development build failed at global route (-315.0 ps, 7 overflow markers) for a cause in the route stage, so its effect on the routed path is not shown.
-- The top's route stage has no repair after its last global route (78 nets were left over the slew limit in the build of 62f0cd5 at the old 25 ps hold margin). With the 15 ps margin of 12ea055 it reads +1.4 ps at global route, but no top with that margin has been routed in detail, extracted or signed off.
-- ``runs/signoff.csv`` has release 1.5's cluster rows but still release 1.4's top rows.
+- No single ``make signoff`` from an empty build folder has been shown to end in SIGNOFF PASS at both levels: the clean build of 8620681 needed the crossing entry of a9b2b4f and a second ``make`` step for the top's sign-off.
+- The ``rst_n`` crossings in ``shift`` are taken on the configuration's reason alone (scheme ``other``).
+- The top's margins are small (setup +5.2 ps, hold +5.4 ps, port-register skew 57.9 ps of 62.5 ps).
+- ``make shift-untimed`` has not run on the routed databases.
