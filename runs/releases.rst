@@ -35,12 +35,12 @@ Flageolet-PCC is released as tagged builds of ``pcc_top`` with its cluster. Each
    * - 1.4
      - none yet
      - ``5b75223`` (stages built in steps)
-     - A clock ECO on release 1.3's routed top: clones, repeaters and pulled trunk buffers bring every clock pin within 60 ps at TT, and a spacing rule keeps signal wires off the clock nets. This is the shipped database. Its clean ``make signoff`` has not run, so it has no tag.
+     - A clock ECO on release 1.3's routed top: clones, repeaters and pulled trunk buffers bring every clock pin within 60 ps at TT, and a spacing rule keeps signal wires off the clock nets. It was the shipped database until release 1.5. Its clean ``make signoff`` has not run, so it has no tag.
      - ``eco_clock.rst``
    * - 1.5
-     - none yet
-     - not yet built to sign-off
-     - A new layout of both levels with the completion interrupts in the RTL, AXI reads at one access a cycle, the loop-end rule after an untaken branch, an 11.88 um channel between the north and south partitions, ``scan_en`` timed in ``shift`` and a clock-slew step after the tree. No ECO.
+     - ``v1.5``
+     - ``093d10b`` (layout built at ``8620681``)
+     - A new layout of both levels with the completion interrupts in the RTL, AXI reads at one access a cycle, the loop-end rule after an untaken branch, an 11.88 um channel between the north and south partitions, ``scan_en`` timed in ``shift`` and a clock-slew step after the tree. No ECO. Built by one clean ``make signoff`` of 8620681; the top's sign-off passed on a second step after a crossing entry for ``rst_n`` in ``shift`` was added. This is the shipped database.
      - ``release_1_5.rst``
 
 Release 1.5 changes the RTL, floorplan and flow, and builds neither ECO. The ECO stages of releases 1.3 and 1.4 stay in the tree (``flow/eco_*.mk``, ``eco/irq/``, ``signoff/pcc_top_eco_*.toml``), outside the build and CI, and run at commit a99a309, where the RTL and scripts are release 1.2's.
@@ -52,6 +52,7 @@ The RTL was frozen at commit ``b9a0649``. Three changes followed, each with its 
 Closed
 ------
 
+- Release 1.5: both levels laid out anew and signed off, with AXI reads at one host access a cycle, the loop-end rule after an untaken branch, an 11.88 um channel between the north and south partitions measured by the floorplan check, and ``scan_en`` timed in ``shift`` at both levels and in flat timing; every clock pin of both levels within 60 ps at TT, the power loads, SRAM enables, scan flush and hand-off views measured on the shipped databases (``release_1_5.rst``).
 - The shipped top's clock pins, all within 60 ps at TT by the project's clock check (worst 59.93 ps, against 83.97 ps on release 1.3), with the four AXI gates re-driven from a clone and their outputs' arrivals kept within 0.3 ps, signal wires kept off the clock nets by a spacing rule, the interrupt enables' gate resized, and hold back to +10.8 ps; the clock check and clock-pin report seen failing on release 1.3's top; SRAM enables measured in the three power windows (``eco_clock.rst``, ``clock_pin_slew.rst``, ``sram_enables.rst``).
 - Release 1.3 rebuilt by one clean ``make signoff`` with every recorded figure unchanged (``rebuild_1_3.rst``).
 - The completion interrupts as an ECO on the routed release 1.2 top, with the interface, specification and model, the RTL and bench patches (bench run ``irq``), the ECO stage with every released cell locked, its own sign-off configuration, own checks, hand-off views and chain trace (``eco_irq.rst``).

@@ -876,3 +876,21 @@ The top's utilization counts the four partitions and the two store SRAMs; its st
      - -
      - 81.1% at the tree
      - ``release_1_5.rst``
+   * - top, clean build of 8620681 on the new machine, extraction of the route
+     - detailed route
+     - -13.5
+     - -15.5
+     - -0.6
+     - 0
+     - 0
+     - -
+     - ``release_1_5.rst``
+   * - the same after one post-route ECO round, repair and final; sign-off at 3e15552
+     - signed off
+     - +5.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 81.3%
+     - ``release_1_5.rst``
