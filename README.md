@@ -2,7 +2,7 @@
 
 Flageolet-PCC is the perception coprocessor of a mobile application processor, built in ASAP7 for 800 MHz at the slow corner. Four identical VLIW clusters, one hard partition (`pcc_cluster`) placed four times, score Gaussian mixtures and run small neural layers around a shared top (`pcc_top`) that holds a 128-bit AXI4 slave, APB control registers, a 16 KB SEC-DED parameter store with a fan-out engine, and the two pipeline stages of a 264-bit camera-to-display through bus.
 
-Release 1.5 is the shipped database, and both levels read SIGNOFF PASS. It lays both levels out anew: the completion interrupts in the RTL and bench (no longer an ECO), AXI reads into a cluster or the parameter store at one host access a cycle, a loop end in the second delay slot ignored after a conditional branch whether or not it is taken, a channel of 11.88 um between the north and south partitions, and `scan_en` timed in `shift`. The figures below come from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 8620681 with an empty build folder and `HOME`. Its top sign-off failed only `crossings`, on `rst_n` in `shift`, where the configuration had no entry; with that entry (a9b2b4f) the top's sign-off ran again on the same build at 3e15552 and passed, and `make signoff SIGNOFF_FLAGS=--release` RELEASE_RESULT (`runs/release_1_5.rst`). No layout stage ran again after the clean build, and the sources of the layout are the same at 8620681 and at this commit; one `make signoff` that runs from an empty build folder to SIGNOFF PASS at the top without a second step has not been shown for release 1.5. The last tagged release before it is 1.3 (`v1.3`); release 1.4, a clock ECO on release 1.3's top, was never tagged.
+Release 1.5 is the shipped database, and both levels read SIGNOFF PASS. It lays both levels out anew: the completion interrupts in the RTL and bench (no longer an ECO), AXI reads into a cluster or the parameter store at one host access a cycle, a loop end in the second delay slot ignored after a conditional branch whether or not it is taken, a channel of 11.88 um between the north and south partitions, and `scan_en` timed in `shift`. The figures below come from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 8620681 with an empty build folder and `HOME`. Its top sign-off failed only `crossings`, on `rst_n` in `shift`, where the configuration had no entry; with that entry (a9b2b4f) the top's sign-off ran again on the same build at 3e15552 and passed, and `make signoff SIGNOFF_FLAGS=--release` in the same checkout at 093d10b ran both levels' release runs to SIGNOFF PASS (`runs/release_1_5.rst`). No layout stage ran again after the clean build, and the sources of the layout are the same at 8620681 and at this commit; one `make signoff` that runs from an empty build folder to SIGNOFF PASS at the top without a second step has not been shown for release 1.5. The last tagged release before it is 1.3 (`v1.3`); release 1.4, a clock ECO on release 1.3's top, was never tagged.
 
 ![pcc_top of release 1.5 after routing](doc/images/pcc_top_1_5_final.png)
 
@@ -18,7 +18,7 @@ Figures of the clean build of 8620681 and its sign-off runs (`runs/release_1_5.r
 | `scan_en` in `shift` | timed against its 6 ns budget | every scan flop's `SE` and gate test enable has a setup check: cluster +3,189.1 ps setup and +17.0 ps hold, top +2,347.5 ps and +95.2 ps, flat +1,969.4 ps and +95.3 ps; the 70 pins in the APB domain have no hold check | `make scan-enable`, `make check-flat`, `runs/scan_enable.rst` |
 | routing | no overflow, DRC and LVS clean | top: no overflow at global route, 0 violations after detailed route and after the ECO round; `routing`, `drc` and `lvs` pass at both levels, with 0 judged DRC violations (313,757 markers at the top and 22,390 in the cluster unjudged in rules that stock blocks also break; the top's deck ran on 185 of 925 windows) | `signoff run` |
 | clock-pin slew | 60 ps at TT | the project's clock check: top worst 49.80 ps of 4,169 pins, cluster 47.24 ps of 3,093, none over 60 ps; sign-off reads 28.03 ps on the top's registers | `make check-clock`, `signoff run` clocks |
-| port-register skew | 62.5 ps at SS | top 57.9 ps (42.9 ps at TT, 33.8 ps at FF)CLUSTER_SKEW | `signoff run` clocks |
+| port-register skew | 62.5 ps at SS | top 57.9 ps (42.9 ps at TT, 33.8 ps at FF), cluster 42.8 ps (0 of 353 port registers over) | `signoff run` clocks |
 | plain channels between partitions | at most 12 um | 11.88 um north-south in both columns | `make check-floorplan-top`, `runs/channel.rst` |
 | slew, capacitance, fanout | 250 ps, Liberty, 32 | clean at both levels | `signoff run` electrical |
 | static IR drop | 0.4% cluster and 2.0% top at full load, 3% through both levels at 1.25 times full load | top 1.077% (VDD) and 1.104% (VSS), cluster 0.252% and 0.161%; through both levels 1.661% and 1.581%. Estimates on the typical-only SRAM model | `signoff run` ir, `make power-loads` |
@@ -32,11 +32,11 @@ Figures of the clean build of 8620681 and its sign-off runs (`runs/release_1_5.r
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units | bench run `test=workload`, sign-off `goals` |
 | host rate into one cluster | one access a cycle into a cluster that is not stalling, for reads and for writes | 1.0 access a cycle for an AXI write stream and for AXI reads of cluster 0's parameter space, input buffer and microcode (0.25 for reads on release 1.4's RTL); 544 cycles for a 512-word fan-out reload | bench run `test=workload`, figures `host_accesses_per_cycle` and `host_read_accesses_per_cycle*` |
 | loop end in the second delay slot | ignored whether or not the branch is taken | `BRT` and `BRF`, taken and not, with the end of loop A and of loop B, in the model's self-check and case `sweep/seq_slot` on every cluster (release 1.4's RTL fails the untaken cases) | `python3 model/selftest.py`, bench run `test=sched` |
-| cells per cluster | about 24,000, sign-off plans 48,000 and allows 72,000 | CLUSTER_CELLS by sign-off's count, buffers and ties aside (25,881 synthesized), at `FMA_UNITS` = 2 | sign-off `size` |
+| cells per cluster | about 24,000, sign-off plans 48,000 and allows 72,000 | 24,381 by sign-off's count, buffers and ties aside (25,881 synthesized), at `FMA_UNITS` = 2 | sign-off `size` |
 | top's own cells | about 14,000 (restated 9,200), sign-off plans 28,000 and allows 42,000 | 10,395 by sign-off's count, buffers and ties aside (11,219 synthesized) | sign-off `size` |
 | outline | cluster at most 15,664 um2, top at most 90,122 um2 | 15,663 um2 and 89,925 um2 (362.016 x 248.400 um) | sign-off `goals` |
 | sign-off of sources and bench | PASS | lock, design, bench, coverage and mutants pass at both levels (top bench 16 items, cluster 14); one control mutant survives within the bar (`rtl/pcc_apb_regs.sv` line 146) | `signoff run`, `.ci/run` |
-| release | `signoff run --release` | RELEASE_ROW | `runs/release_1_5.rst` |
+| release | `signoff run --release` | top SIGNOFF PASS (29 checks, `record` 26 of 26 against `runs/signoff.csv`), cluster SIGNOFF PASS (28 checks, `record` 24 of 24), in `make signoff SIGNOFF_FLAGS=--release` at 093d10b on the clean build's databases | `runs/release_1_5.rst` |
 
 ## Building and checking
 
