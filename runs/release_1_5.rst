@@ -324,7 +324,7 @@ The top's sign-off in that ``make signoff`` (23:02 UTC) failed one check, ``cros
 
 With ``scan_en`` free in ``shift``, the check takes it as 0 and follows the functional paths, where ``test_mode`` bypasses the reset synchronizers and sends ``rst_n`` to 327 core-domain registers; with ``scan_en`` held at 1, as in release 1.4's ``shift``, the scan muxes cut those paths. The configuration's only ``rst_n`` entry was limited to ``func``. An entry of scheme ``other`` for ``rst_n`` in ``shift`` (a9b2b4f) passes the check on the same build (``signoff run --only crossings``, 9 of 9 items), and a Make rule now runs a level's sign-off again when its configuration or the pending list changes (3e15552). The rest of that ``make signoff`` ran to its end at 23:22 and passed: the own checks, the power loads, the hand-off views and their read-back, the port-register report, the SRAM enables, both floorplan checks and ``scan_en`` at both levels. It exited with an error only for the top's sign-off.
 
-``make build/signoff/pcc_top/report.json SIGNOFF_FLAGS=--record`` in the same checkout at 3e15552 then ran the top's sign-off alone, with no layout stage rebuilt (23:04 to 23:24 UTC): SIGNOFF PASS, 28 checks passed, ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable. Its 24 rows are committed in ``runs/signoff.csv`` (093d10b). ``make signoff SIGNOFF_FLAGS=--release`` then ran in the same checkout at 093d10b, which also took the pending row on the cluster's root clock pin away; it re-ran both levels' sign-off and every check after it on the same databases.
+``make build/signoff/pcc_top/report.json SIGNOFF_FLAGS=--record`` in the same checkout at 3e15552 then ran the top's sign-off alone, with no layout stage rebuilt (23:04 to 23:24 UTC): SIGNOFF PASS, 28 checks passed, ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable. Its 24 rows are committed in ``runs/signoff.csv`` (093d10b). ``make signoff SIGNOFF_FLAGS=--release`` then ran in the same checkout at 093d10b, which also took the pending row on the cluster's root clock pin away; it re-ran both levels' sign-off and every check after it on the same databases, from 23:28 to 00:12 UTC, and exited 0. Both release runs read SIGNOFF PASS: the cluster with 28 checks passed and ``record`` 24 of 24, the top with 29 and ``record`` 26 of 26 (``lock``, ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` not applicable, and ``levels`` for the cluster). The own checks, power loads, port-register report, SRAM enables and ``scan_en`` reports printed the same figures as in the first ``make``. ``.ci/run`` passed 8 of 8 on a fresh clone of f332912 with an empty ``HOME`` (646 s). Release 1.5 is tagged ``v1.5`` on 093d10b.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 
 Flageolet-PCC is the perception coprocessor of a mobile application processor, built in ASAP7 for 800 MHz at the slow corner. Four identical VLIW clusters, one hard partition (`pcc_cluster`) placed four times, score Gaussian mixtures and run small neural layers around a shared top (`pcc_top`) that holds a 128-bit AXI4 slave, APB control registers, a 16 KB SEC-DED parameter store with a fan-out engine, and the two pipeline stages of a 264-bit camera-to-display through bus.
 
-Release 1.5 is the shipped database, and both levels read SIGNOFF PASS. It lays both levels out anew: the completion interrupts in the RTL and bench (no longer an ECO), AXI reads into a cluster or the parameter store at one host access a cycle, a loop end in the second delay slot ignored after a conditional branch whether or not it is taken, a channel of 11.88 um between the north and south partitions, and `scan_en` timed in `shift`. The figures below come from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 8620681 with an empty build folder and `HOME`. Its top sign-off failed only `crossings`, on `rst_n` in `shift`, where the configuration had no entry; with that entry (a9b2b4f) the top's sign-off ran again on the same build at 3e15552 and passed, and `make signoff SIGNOFF_FLAGS=--release` in the same checkout at 093d10b ran both levels' release runs to SIGNOFF PASS (`runs/release_1_5.rst`). No layout stage ran again after the clean build, and the sources of the layout are the same at 8620681 and at this commit; one `make signoff` that runs from an empty build folder to SIGNOFF PASS at the top without a second step has not been shown for release 1.5. The last tagged release before it is 1.3 (`v1.3`); release 1.4, a clock ECO on release 1.3's top, was never tagged.
+Release 1.5 is the shipped database, and both levels read SIGNOFF PASS. It lays both levels out anew: the completion interrupts in the RTL and bench (no longer an ECO), AXI reads into a cluster or the parameter store at one host access a cycle, a loop end in the second delay slot ignored after a conditional branch whether or not it is taken, a channel of 11.88 um between the north and south partitions, and `scan_en` timed in `shift`. The figures below come from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 8620681 with an empty build folder and `HOME`. Its top sign-off failed only `crossings`, on `rst_n` in `shift`, where the configuration had no entry; with that entry (a9b2b4f) the top's sign-off ran again on the same build at 3e15552 and passed, and `make signoff SIGNOFF_FLAGS=--release` in the same checkout at 093d10b ran both levels' release runs to SIGNOFF PASS (`runs/release_1_5.rst`). It is tagged `v1.5` on 093d10b, and `.ci/run` passed 8 of 8 on a fresh clone of f332912. No layout stage ran again after the clean build, and the sources of the layout are the same at 8620681 and at this commit; one `make signoff` that runs from an empty build folder to SIGNOFF PASS at the top without a second step has not been shown for release 1.5. The last tagged release before it is 1.3 (`v1.3`); release 1.4, a clock ECO on release 1.3's top, was never tagged.
 
 ![pcc_top of release 1.5 after routing](doc/images/pcc_top_1_5_final.png)
 
