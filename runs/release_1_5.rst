@@ -326,6 +326,8 @@ With ``scan_en`` free in ``shift``, the check takes it as 0 and follows the func
 
 ``make build/signoff/pcc_top/report.json SIGNOFF_FLAGS=--record`` in the same checkout at 3e15552 then ran the top's sign-off alone, with no layout stage rebuilt (23:04 to 23:24 UTC): SIGNOFF PASS, 28 checks passed, ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable. Its 24 rows are committed in ``runs/signoff.csv`` (093d10b). ``make signoff SIGNOFF_FLAGS=--release`` then ran in the same checkout at 093d10b, which also took the pending row on the cluster's root clock pin away; it re-ran both levels' sign-off and every check after it on the same databases, from 23:28 to 00:12 UTC, and exited 0. Both release runs read SIGNOFF PASS: the cluster with 28 checks passed and ``record`` 24 of 24, the top with 29 and ``record`` 26 of 26 (``lock``, ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` not applicable, and ``levels`` for the cluster). The own checks, power loads, port-register report, SRAM enables and ``scan_en`` reports printed the same figures as in the first ``make``. ``.ci/run`` passed 8 of 8 on a fresh clone of f332912 with an empty ``HOME`` (646 s). Release 1.5 is tagged ``v1.5`` on 093d10b.
 
+``make shift-untimed`` at 5817f4e on the same final databases and extraction (``LEVEL=pcc_top`` and ``LEVEL=pcc_cluster``) finds 0 ``SI`` pins and 0 other endpoints without a check in ``shift`` at either level (3,001 of the top's 3,132 scan flops and 2,369 of the cluster's 2,447 behind a clock gate).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -398,4 +400,3 @@ Still open
 - No single ``make signoff`` from an empty build folder has been shown to end in SIGNOFF PASS at both levels: the clean build of 8620681 needed the crossing entry of a9b2b4f and a second ``make`` step for the top's sign-off.
 - The ``rst_n`` crossings in ``shift`` are taken on the configuration's reason alone (scheme ``other``).
 - The top's margins are small (setup +5.2 ps, hold +5.4 ps, port-register skew 57.9 ps of 62.5 ps).
-- ``make shift-untimed`` has not run on the routed databases.

@@ -15,7 +15,7 @@ Figures of the clean build of 8620681 and its sign-off runs (`runs/release_1_5.r
 | core clock, top | 800 MHz at SS, hold also at FF | setup +5.2 ps at SS in `func` (`u_axi_slave.burst_write` to `w_strb[5]`; outputs +54.1 ps) and +1,013.7 ps in `shift`, hold +5.4 ps at FF in both modes | `signoff run signoff/pcc_top.toml` |
 | core clock, cluster | as for the top | setup +29.2 ps at SS and hold +14.5 ps at FF in `func`, `shift` setup +2,969.1 ps | `signoff run signoff/pcc_cluster.toml` |
 | flat timing | met across both levels | `func` setup +5.3 ps at SS and hold +5.4 ps at FF, `shift` +1,013.7 ps and +5.4 ps | `make check-flat` |
-| `scan_en` in `shift` | timed against its 6 ns budget | every scan flop's `SE` and gate test enable has a setup check: cluster +3,189.1 ps setup and +17.0 ps hold, top +2,347.5 ps and +95.2 ps, flat +1,969.4 ps and +95.3 ps; the 70 pins in the APB domain have no hold check | `make scan-enable`, `make check-flat`, `runs/scan_enable.rst` |
+| `scan_en` in `shift` | timed against its 6 ns budget | OpenSTA leaves no `SI` pin or other endpoint without a check in `shift` on either level's final database (`make shift-untimed`); every scan flop's `SE` and gate test enable has a setup check: cluster +3,189.1 ps setup and +17.0 ps hold, top +2,347.5 ps and +95.2 ps, flat +1,969.4 ps and +95.3 ps; the 70 pins in the APB domain have no hold check | `make scan-enable`, `make check-flat`, `runs/scan_enable.rst` |
 | routing | no overflow, DRC and LVS clean | top: no overflow at global route, 0 violations after detailed route and after the ECO round; `routing`, `drc` and `lvs` pass at both levels, with 0 judged DRC violations (313,757 markers at the top and 22,390 in the cluster unjudged in rules that stock blocks also break; the top's deck ran on 185 of 925 windows) | `signoff run` |
 | clock-pin slew | 60 ps at TT | the project's clock check: top worst 49.80 ps of 4,169 pins, cluster 47.24 ps of 3,093, none over 60 ps; sign-off reads 28.03 ps on the top's registers | `make check-clock`, `signoff run` clocks |
 | port-register skew | 62.5 ps at SS | top 57.9 ps (42.9 ps at TT, 33.8 ps at FF), cluster 42.8 ps (0 of 353 port registers over) | `signoff run` clocks |
@@ -73,4 +73,3 @@ The interrupt and clock ECOs of releases 1.3 and 1.4 (`make eco-irq`, `make eco-
 - The estimated parasitics were compared with extraction but not corrected, and the pre-route repairs keep margins instead (`runs/backend_fifth.rst`).
 - The ECO's committed pin list names two pins, and a routed database may stop the router on another, which the next attempt then adds (`runs/release_1_2.rst`).
 - No run of the main bench reaches the cluster's microcode-staging mutant, which the cluster-port bench catches (`runs/bench_second.rst`).
-- With `scan_en` timed, OpenSTA leaves no endpoint untimed in `shift` on a development cluster and on a development top's clock-tree database; `make shift-untimed` has not run on release 1.5's routed databases (`runs/scan_enable.rst`).
