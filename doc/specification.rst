@@ -219,7 +219,7 @@ Fan-out
 Interrupts
 ~~~~~~~~~~
 
-``irq`` lets software sleep while the clusters score. A cluster that executes its halt word, or stops at a ``WAIT`` for its next input block, sets ``IRQ_STATUS[3]`` or ``IRQ_STATUS[4]`` on the rise of its done or waiting bit, next to the fan-out, double-error and cluster-error causes of bits 2:0. The core registers keep each cluster's done and waiting bits of the previous cycle to find the rise, so a status bit that stays high raises one interrupt. The interface document gives the timing and the cases around a core reset and a write-one-to-clear, and ``model/interrupts.py`` models the register cycle by cycle. Bits 4:3 came as an ECO on the routed release 1.2 top (release 1.3).
+``irq`` lets software sleep while the clusters score. A cluster that executes its halt word, or stops at a ``WAIT`` for its next input block, sets ``IRQ_STATUS[3]`` or ``IRQ_STATUS[4]`` on the rise of its done or waiting bit, next to the fan-out, double-error and cluster-error causes of bits 2:0. The core registers keep each cluster's done and waiting bits of the previous cycle to find the rise, so a status bit that stays high raises one interrupt. The interface document gives the timing and the cases around a core reset and a write-one-to-clear, and ``model/interrupts.py`` models the register cycle by cycle.
 
 Clocks and resets
 -----------------
@@ -281,7 +281,7 @@ Every SRAM pin edge faces at least 5 um of open core for hold buffers, and the f
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen as it stands at commit b9a0649, whose last change holds the SRAM chip enables off in the edge after a reset (found by the gate-level ``resets`` run). Its synthesized area sets both outlines, which that change left as they were. At 54% utilization the partition outline is 133.06 x 117.72 um (core 132.19 x 116.64 um), and the die that four copies imply with the spine, channel and margins below is 362.02 x 248.40 um, 1.46:1. The die was first drawn 248.94 um high, a height rounded up to the next double row, which left the channel between the north and south pairs 12.41 um wide once placed. It was lowered by two rows, and its area (89,925 um2) stays within the die-area goal of 90,122 um2. The clock tree, repair and hold buffers raise the partition's utilization to about 57%, and the logic outside the SRAMs is placed at a target density of 0.5 with one free site either side of every cell, because a density of 0.6 did not route.
+The RTL is frozen as it stands at commit b9a0649, whose last change holds the SRAM chip enables off in the edge after a reset (found by the gate-level ``resets`` run). Its synthesized area sets both outlines, which that change left as they were. At 54% utilization the partition outline is 133.06 x 117.72 um (core 132.19 x 116.64 um), and the die that four copies imply with the spine, channel and margins below is 362.02 x 248.40 um, 1.46:1. Its area (89,925 um2) stays within the die-area goal of 90,122 um2. The clock tree, repair and hold buffers raise the partition's utilization to about 57%, and the logic outside the SRAMs is placed at a target density of 0.5 with one free site either side of every cell, because a density of 0.6 did not route.
 
 Top
 ~~~

@@ -30,8 +30,8 @@ Figures of the clean build of 8620681 and its sign-off runs (`runs/release_1_5.r
 | control outputs known after reset | no X | 13 of 13 over 300 cycles on the RTL, the synthesized top and the final netlist | `make check-xprop` |
 | scan chains | 8 per cluster, 9 at the top | 9 top chains (12,920 scan flops, longest 1,607) flushed through the final netlist, none of the 30 SRAMs touched | `make check-scan` |
 | throughput | `score_cycles * fma_units / 2 <= 40` | 39.28 cycles per score at 2 FMA units | bench run `test=workload`, sign-off `goals` |
-| host rate into one cluster | one access a cycle into a cluster that is not stalling, for reads and for writes | 1.0 access a cycle for an AXI write stream and for AXI reads of cluster 0's parameter space, input buffer and microcode (0.25 for reads on release 1.4's RTL); 544 cycles for a 512-word fan-out reload | bench run `test=workload`, figures `host_accesses_per_cycle` and `host_read_accesses_per_cycle*` |
-| loop end in the second delay slot | ignored whether or not the branch is taken | `BRT` and `BRF`, taken and not, with the end of loop A and of loop B, in the model's self-check and case `sweep/seq_slot` on every cluster (release 1.4's RTL fails the untaken cases) | `python3 model/selftest.py`, bench run `test=sched` |
+| host rate into one cluster | one access a cycle into a cluster that is not stalling, for reads and for writes | 1.0 access a cycle for an AXI write stream and for AXI reads of cluster 0's parameter space, input buffer and microcode; 544 cycles for a 512-word fan-out reload | bench run `test=workload`, figures `host_accesses_per_cycle` and `host_read_accesses_per_cycle*` |
+| loop end in the second delay slot | ignored whether or not the branch is taken | `BRT` and `BRF`, taken and not, with the end of loop A and of loop B, in the model's self-check and case `sweep/seq_slot` on every cluster | `python3 model/selftest.py`, bench run `test=sched` |
 | cells per cluster | about 24,000, sign-off plans 48,000 and allows 72,000 | 24,381 by sign-off's count, buffers and ties aside (25,881 synthesized), at `FMA_UNITS` = 2 | sign-off `size` |
 | top's own cells | about 14,000 (restated 9,200), sign-off plans 28,000 and allows 42,000 | 10,395 by sign-off's count, buffers and ties aside (11,219 synthesized) | sign-off `size` |
 | outline | cluster at most 15,664 um2, top at most 90,122 um2 | 15,663 um2 and 89,925 um2 (362.016 x 248.400 um) | sign-off `goals` |
